@@ -75,7 +75,7 @@ signoff:
 signoff-checks:
 	mkdir -p build/signoff/own
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \
 	tests/scan_shift/run.sh $(FINAL_NETLIST) build/signoff/own/scan_shift > build/signoff/own/scan_shift.log 2>&1 || status=1; \
 	tests/four_state/run.sh "" build/signoff/own/four_state_rtl > build/signoff/own/four_state_rtl.log 2>&1 || status=1; \
 	tests/four_state/run.sh $(FINAL_NETLIST) build/signoff/own/four_state_netlist > build/signoff/own/four_state_netlist.log 2>&1 || status=1; \
