@@ -63,11 +63,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(QS_ROOT)/flow/scripts/supplies.tcl
 
 # detailed route and final stages
-# The route stage makes two passes of the detailed router, and the ECO stage's detailed route carries on from its
-# wires until the router's count converges. A full route at 10 to 12 threads took over 70 minutes for its first
-# two passes and left 4,763 violations (R11). The repairs on the routed wires then land before the router
-# converges, and the wires converge once.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The route stage makes one pass of the detailed router: its wires serve the extraction on which the ECO stage
+# repairs. The ECO stage then routes every signal net again from its own global route, in two passes. The router
+# holds every worker of a quarter of the die until that quarter is done, so that a pass over this die takes 40 to
+# 46 GB whatever the thread count (R11: 44.7 GB at 10 threads), and the first two passes take 70 minutes at 10
+# threads; two routes of two passes each would not fit the run's time.
+export DETAILED_ROUTE_END_ITERATION = 0
+export ECO_ROUTE_END_ITERATION = 1
 # The stage reports' metrics are left out: sign-off and the project's own report scripts read every database.
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(QS_ROOT)/flow/scripts/final_rc.tcl

@@ -41,6 +41,7 @@ flow-route:
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/quickstep_rf/base
 flow-eco:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 

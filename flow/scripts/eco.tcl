@@ -105,27 +105,3 @@ dict for {name net} $touched {
 puts "eco: $changed cells new, resized or moved; [dict size $touched] nets rerouted"
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
-
-# detailed route of the touched nets
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  error "eco: unrouted nets after the repair"
-}
-
-extract_routed 5_4_eco
-puts "eco: after"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
