@@ -610,7 +610,14 @@ Weaknesses
        its three entries, so that the ready reaches only the pointer flops,
        or its control could be held beside the pins. Either is an RTL or
        placement change after the freeze, which needs this row as its
-       reason.
+       reason. A clock-only remedy was tried on R11's tree database with
+       placement parasitics and does not serve: with each head gate made an
+       ICGx4 that drives its 32 to 35 registers directly and the branch
+       balanced again, the registers still arrive 92 ps after their gate,
+       since they span the head's area, and the worst enable moved only
+       from -227.5 to -214.3 ps. The port-to-enable logic takes 338 ps
+       there (pin wire, one AO32 and three buffers over the head), against
+       a budget of 133 ps.
      - R11: made, fails
 
    * - W11
