@@ -622,16 +622,46 @@ Weaknesses
 
    * - W11
      - high
-     - Detailed routing of R11 did not converge in time: the first pass left
-       about 20,000 violations and the second still held 17,495 at 70%
-       after 25 minutes, at 12 threads and 43 GB. The run was stopped and
-       routed again with one pass (DETAILED_ROUTE_END_ITERATION = 1 on the
-       command line), so that the rest of the flow and the sign-off run
-       could be made on a complete, unclean database.
-     - Open. The flow's default of up to 64 passes stands in flow/config.mk,
-       so ``make signoff`` routes to the end. The ECO stage (flow-eco) was
-       not run on R11 for lack of time.
-     - R11: made, routing and drc fail
+     - Detailed routing does not converge within a run's time. One pass of
+       the router over this die takes 25 to 30 minutes and 40 to 45 GB,
+       whatever the thread count (R11: 44.7 GB at 10 threads, 43 GB at 12;
+       R12: 43.0 and 44.7 GB at 10), since it holds every worker of a batch of
+       a quarter of the die until the batch ends. Two routes do not fit side
+       by side on the 48 GB machine, and the kernel stopped one at 49 GB.
+       The route of R12 ends after two passes with 4,596 violations by the
+       router. An ECO route that keeps the wires of untouched nets did not
+       work with this router: its first pass always routes every net again,
+       and with the old wires left in place it reported 1.6 million
+       violations and ran out of memory, with or without their guides.
+     - Open. The route stage makes one pass, so that the ECO stage repairs
+       on real wires, and the ECO stage routes every signal net again in two
+       passes (flow/config.mk). Converging needs further passes, about 25
+       to 45 minutes each, alone on the machine.
+     - R11, R12: made, routing, drc and lvs open
+
+   * - W12
+     - medium
+     - The ECO stage repairs on the wires of the route stage and then routes
+       every net again, so that its repair was judged on other wires than
+       the final ones. In R12 the repair left 22 setup endpoints and no slew
+       miss by the flow's count; after the new route, sign-off read 300
+       setup endpoints at SS (-211.0 ps) and 110 slew misses at SS (worst
+       0.699 ns), though the total negative slack fell from -49.5 to
+       -14.3 ns.
+     - Open. A second repair round on the ECO route's wires, with a route
+       of the touched nets alone, needs a router that keeps the other
+       wires (W11).
+     - R12: made, slack and electrical open
+
+   * - W13
+     - high
+     - The ECO route stage extracted its parasitics before it wrote the
+       database, and extraction drops the router's patch wires. Sign-off on
+       R12 found 40,364 minimum-area and 9,049 corner-spacing misses, and
+       the deck 27,249 V1 enclosure misses, where R11 had none.
+     - Fixed in flow/scripts/eco_route.tcl, which now writes the database
+       and SDC first. Not yet run.
+     - R12: made, routing and drc open
 
 Runs
 ----
@@ -714,3 +744,8 @@ Runs
      - made: setup -179.3 ps (SS), hold -35.7 ps (FF), IR drop 1.72%,
        placement, macros and grid passed; routing, drc and lvs fail on the
        unconverged route
+   * - ``make signoff`` on R12
+     - S5, F5, F7, F9, F11, W10, W11, W12, W13
+     - made: SIGNOFF OPEN, 21 checks passed; setup -211.0 ps (SS), hold
+       -21.5 ps (FF), IR drop 1.72%; routing, drc, lvs, slack, clocks and
+       electrical open

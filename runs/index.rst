@@ -120,9 +120,19 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - 3,815 router, 63 DRC, 221 LVS shorts
      - 87,240 final (67,720 synthesized)
      - 46.95% at the start, 50.6% final
+   * - R12
+     - b59bc56
+     - ``make signoff`` from a clean checkout at e5ea075: GDS after the ECO stage, sign-off run
+     - -211.0 routed (-329.3 after the tree)
+     - -14.3
+     - -21.5
+     - 0
+     - 52,632 by sign-off (49,413 from lost patch wires), 4,596 router, 13 DRC rules, 191 LVS shorts
+     - 88,831 final (67,720 synthesized)
+     - 46.95% at the start, 50.78% final
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
-global route, R06 queue bookkeeping one edge later, R07 cell count by unit at COLLECTORS = 2 and 3, R08 full flow of the R06 RTL, stopped,
-R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gate, R11 skid register, routing and sign-off
-(synthesis only).
+global route, R06 queue bookkeeping one edge later, R07 cell count by unit at COLLECTORS = 2 and 3 (synthesis only), R08 full flow of the R06 RTL, stopped,
+R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gate, R11 skid register, routing and sign-off, R12 make signoff from a clean checkout with the
+ECO stage.

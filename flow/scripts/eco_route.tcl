@@ -46,12 +46,14 @@ if {![design_is_routed]} {
   error "eco: unrouted nets after the repair"
 }
 
+# The database is written before the extraction, which drops the router's patch wires: R12 wrote it after, and
+# sign-off then found 33,143 minimum-area misses on M2.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+
 extract_routed 5_4_eco
 puts "eco: after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
