@@ -178,3 +178,8 @@ Own scripts on the final database and netlist, all passing:
    PASS pin order, regions and pitch of the pin plan (26 groups, 0 deviations)
 
 The routed picture is doc/images/routed_r12.png (cells without fill, from 6_final.odb).
+
+With the pending rows rewritten for R12, ``signoff run --only slack,electrical,clocks,lvs``
+on R12's databases (``-D results=``) reported slack, electrical and lvs OPEN under their
+new rows. Its clocks check was cut short by the 25-minute limit given to that command, so
+the new clocks row was not checked by a run.
