@@ -62,3 +62,8 @@ max = 6
 [[goal]]
 figure = "bench_max_tex_latency"
 max = 4
+
+# outline fixed at RTL freeze: 47% starting utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 74006
