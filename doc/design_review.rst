@@ -605,20 +605,26 @@ Weaknesses
        the queue head's 16 gate enables and its tag and valid registers. In
        R11 the pin drives 26 fF of wire to logic that the placer keeps with
        the queue control, and the gate enables miss by up to -228.8 ps after
-       the tree and repair.
-     - Open. The head could be read through a registered read pointer over
-       its three entries, so that the ready reaches only the pointer flops,
-       or its control could be held beside the pins. Either is an RTL or
-       placement change after the freeze, which needs this row as its
-       reason. A clock-only remedy was tried on R11's tree database with
-       placement parasitics and does not serve: with each head gate made an
-       ICGx4 that drives its 32 to 35 registers directly and the branch
-       balanced again, the registers still arrive 92 ps after their gate,
-       since they span the head's area, and the worst enable moved only
-       from -227.5 to -214.3 ps. The port-to-enable logic takes 338 ps
-       there (pin wire, one AO32 and three buffers over the head), against
-       a budget of 133 ps.
-     - R11: made, fails
+       the tree and repair. The port-to-enable logic takes 338 ps there
+       (pin wire, one AO32 and three buffers over the head), against a
+       budget of 133 ps. R12 reports the worst func SS setup at -211.0 ps
+       over 300 endpoints (-14.29 ns in all), every one at the queue head:
+       from ``move_extra_taken`` to the head data registers, and from
+       ``tex_req_ready`` to the head's gate enables.
+     - The head and its two slots are replaced by three entries, written at
+       a one-hot write pointer and read through a one-hot read pointer, both
+       registers, with one and-or level from the entries to ``tex_req_data``
+       and ``tex_req_tag``. An entry is written only while free, and its
+       enable comes from the write pointer and the write valids alone, so
+       neither the pin nor the bookkeeping reaches a data register or a gate
+       enable. ``tex_req_ready`` reaches five flops: the read pointer,
+       ``valid_port`` and the pop flag, from which the count and the places
+       in use take the pop one edge later. A write in the cycle that pops
+       the last request is now presented one cycle after it, as into an
+       empty queue, instead of two. A clock-only remedy, tried on R11's tree
+       database, moved the worst enable only from -227.5 to -214.3 ps.
+     - every bench run, coverage, mutants (20 of 20 control), four-state
+       check on the RTL: passed. Not yet run through the flow.
 
    * - W11
      - high

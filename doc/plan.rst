@@ -66,13 +66,15 @@ Pipeline
 --------
 
 Every input port goes straight into a register near its pin and every
-output comes straight from one, with four exceptions:
+output comes straight from one, with five exceptions:
 
 - ``alu_opd_ready`` reaches only the output stage: the clock-gate enables
   of the output and skid registers and their valid flags.
-- ``tex_req_ready`` reaches the queue head's 16 clock-gate enables, its
-  valid flag and tag, and two flags from which the slot pointers and the
-  places in use take the pop one edge later.
+- ``tex_req_ready`` reaches only the texture queue's read pointer, the port
+  copy of its valid and a pop flag, from which the count and the places in
+  use take the pop one edge later.
+- ``tex_req_data`` and ``tex_req_tag`` come from the queue's three entries
+  through one and-or level, selected by the read pointer.
 - ``alu_res_ctrl`` indexes the in-flight table as the result is taken, and
   the register beside the result register takes the entry's physical number
   and mask at the same edge (see ALU results).
@@ -265,9 +267,9 @@ Units
      - 512-bit return register, tag, mask, valid, 512-bit texture write
        register with bank, row and mask
    * - ``qs_tex_request``
-     - Head register driving ``tex_req_*``, two slots behind it,
-       reservation counter.
-     - 3 x (512 bits, tag), slot count and pointers, places used
+     - Three entries read onto ``tex_req_*`` through a registered
+       pointer, reservation counter.
+     - 3 x (512 bits, tag), count, write and read pointers, places used
    * - ``qs_sram_256x128``
      - Wrapper of one ``fakeram_256x128``.
      - the macro
@@ -445,15 +447,22 @@ the age matrix, so the choice is not visible.
 Texture request queue
 ---------------------
 
-The queue holds three requests: the head register, which drives
-``tex_req_*`` at the west edge, and two slots behind it. It has two write
-ports. Port A takes the lane-3 read of a sample or a sample drained from
-its collector, never both in one cycle. Port B takes a coordinate result
-from the result register. A write loads the head directly only when the whole queue
-is empty, so a write in the cycle that pops the last request goes to a slot
-and costs one cycle. ``tex_req_ready`` selects between the next values of
-the head, the slot pointers and the counter for a pop and for a hold, each
-built from registers.
+The queue holds three requests in three entries of data and tag. They are
+written at a write pointer and read through a read pointer, both one-hot
+registers, and ``tex_req_data`` and ``tex_req_tag`` come from the entry
+that the read pointer selects. It has two write ports. Port A takes the
+lane-3 read of a sample or a sample drained from its collector, never both
+in one cycle. Port B takes a coordinate result from the result register,
+into the entry after port A's when both write in one cycle. An entry is
+written only while it is free, so a request stays unchanged while it is
+presented. A request written at an edge is presented from that edge on when
+the queue was empty or its last request was taken at the same edge.
+
+A transfer advances the read pointer and nothing else. ``tex_req_ready``
+selects between the next values of the read pointer and of the port copy
+of the valid for a pop and for a hold, each built from registers. The
+count of requests takes the pop one edge later, from a pop flag, as the
+places in use do.
 
 A counter holds the places in use plus those reserved. A lane-3 grant and
 the dispatch of a sample or coordinate bundle each reserve one place. Lane 3
@@ -680,8 +689,8 @@ pin then arrived 120 to 230 ps before its registers and left the enable path
 that much less time. With 32 the tree below a gate is one level. Their test
 enable is ``scan_en``. No enable comes from an input port with a budget of
 more than 400 ps. The texture return data is taken every cycle, and the
-queue head loads for either outcome of ``tex_req_ready``, which selects the
-data.
+queue entries are enabled from their write pointer and the write valids
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -714,7 +723,7 @@ data.
      - ``qs_tex_return``
      - 16
      - 16
-   * - queue head and slots
+   * - queue entries
      - ``qs_tex_request``
      - 48
      - 48
@@ -751,7 +760,7 @@ Reset
 and control state is reset while ``rst_q`` is low. The configuration table
 resets to count 0 and base 0, and every tag, entry, collector, credit and
 queue place to free. The output register's control (``alu_opd_ctrl``) and
-the queue head's tag are reset to 0 as well, so that no control output is
+the queue entries' tags are reset to 0 as well, so that no control output is
 unknown after reset. The other datapath registers and the SRAMs are not
 reset. No transfer happens at an edge at which ``rst_n`` is low or was low
 at the edge before, as the interface specification states in its section
@@ -768,7 +777,7 @@ three are the only combinational paths from an input to an output.
    * - ``alu_opd_valid``
      - output register valid AND ``rst_n`` AND ``rst_q``
    * - ``tex_req_valid``
-     - port copy of the queue head valid, registered with ``rst_q``, AND
+     - port copy of the queue valid, registered with ``rst_q``, AND
        ``rst_n``
    * - ``alu_res_valid``, ``tex_ret_valid``
      - captured as valid AND ``rst_n`` AND ``rst_q``
@@ -1115,9 +1124,14 @@ its clock.
    * - ``alu_res_ctrl`` to the entry lookup register
      - 543 ps
      - a 12:1 select of 14 bits
-   * - ``tex_req_ready`` to the queue head's gate enables, valid and tag
-     - (1,000 - 650 - 30) / 1.05 = 305 ps, less the gated branch
+   * - ``tex_req_ready`` to the queue's read pointer, port valid and pop
+       flag
+     - (1,000 - 650 - 30) / 1.05 = 305 ps
      - the west column under the pins, and the last select
+   * - queue entries to ``tex_req_data`` and ``tex_req_tag``
+     - 305 ps
+     - clock to output, one AND-OR on the read pointer and the wire to the
+       west pins
    * - ``tex_ret_*`` pins to return register
      - 305 ps
      - buffers only
@@ -1131,9 +1145,8 @@ its clock.
 
 A clock gate checks its enable against its own clock pin, which the clock
 reaches earlier than the registers below it. The budgets into gates from
-``alu_opd_ready`` and ``tex_req_ready`` are therefore smaller by the
-latency of the gated branch, and each gate drives its 32 flops through one
-buffer level.
+``alu_opd_ready`` are therefore smaller by the latency of the gated branch,
+and each gate drives its 32 flops through one buffer level.
 
 .. list-table::
    :header-rows: 1
