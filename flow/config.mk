@@ -41,7 +41,8 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.40
-export POST_GLOBAL_PLACE_TCL = $(QS_ROOT)/flow/scripts/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(QS_ROOT)/flow/scripts/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(QS_ROOT)/flow/scripts/place_post.tcl
 export POST_RESIZE_TCL = $(QS_ROOT)/flow/scripts/supplies.tcl
 
 # clock tree
@@ -57,19 +58,15 @@ export SKIP_GATE_CLONING = 1
 export SETUP_SLACK_MARGIN = 0
 
 # global route
-# Repair waits for the ECO stage, on extracted parasitics of the routed wires: at global route it ran for over
-# 2,300 moves on R09's queue head without a gain.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair runs on the global route's parasitics, so that the detailed route starts with setup and hold met. In R09
+# it ran for over 2,300 moves on the texture queue's head without a gain; the queue is now read through a
+# registered pointer.
+export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(QS_ROOT)/flow/scripts/supplies.tcl
 
 # detailed route and final stages
-# The route stage makes one pass of the detailed router: its wires serve the extraction on which the ECO stage
-# repairs. The ECO stage then routes every signal net again from its own global route, in two passes. The router
-# holds every worker of a quarter of the die until that quarter is done, so that a pass over this die takes 40 to
-# 46 GB whatever the thread count (R11: 44.7 GB at 10 threads), and the first two passes take 70 minutes at 10
-# threads; two routes of two passes each would not fit the run's time.
-export DETAILED_ROUTE_END_ITERATION = 0
-export ECO_ROUTE_END_ITERATION = 1
+# The router runs to its own end. The ECO stage after it swaps threshold voltages only, since every further run of
+# the router reroutes the whole die.
 # The stage reports' metrics are left out: sign-off and the project's own report scripts read every database.
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(QS_ROOT)/flow/scripts/final_rc.tcl

@@ -36,12 +36,13 @@ flow-grt:
 flow-route:
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO on the routed database for the last slew, setup and hold misses; its database takes the place of the route
-# stage's, so that the final stage starts from it
+# ECO on the routed database for the last setup and hold misses: threshold voltage swaps only, on the parasitics
+# of the routed wires, so that no wire moves; its database takes the place of the route stage's, so that the final
+# stage starts from it
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/quickstep_rf/base
 flow-eco:
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 

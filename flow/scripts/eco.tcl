@@ -1,107 +1,140 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+source [file join [file dirname [info script]] eco_load.tcl]
 
-# constraints after the tree
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-
-# parasitics of the routed wires
 # One set of extraction rules serves both corners.
-proc extract_routed {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef -corner slow $::env(RESULTS_DIR)/$name.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
 }
+eco_report before
 
-extract_routed 5_4_eco_before
-puts "eco: before"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -violators
-
+# threshold voltage swaps
+# The detailed router cannot route a few nets alone: each run reroutes the whole die. The ECO therefore changes only
+# the threshold voltage of cells, whose three variants share one layout, so that every wire stays as routed. Setup
+# misses at SS take SLVT along their paths, within a share of SLVT that stays well under the specification's
+# limit. Hold misses at FF take slower variants on cells whose setup slack at SS can carry them.
 set block [ord::get_db_block]
+set db [ord::get_db]
+set slvt_limit 0.22
 
-# clock gates that drive their registers without a tree
-# The tree builder left some gated branches unbuffered, so that an ICGx1 drives its whole group of 32 registers: in
-# R11 their clock pins saw 110 ps of slew at TT, against the 60 ps limit. Such a gate takes the ICGx4 footprint.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-set gates_upsized 0
-foreach inst [$block getInsts] {
-  if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} continue
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr sinks
-    }
+proc vt_variant {master flavour} {
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem current]} {
+    return NULL
   }
-  if {$sinks > 12} {
-    $inst swapMaster $gate_master
-    incr gates_upsized
+  if {$current eq $flavour} {
+    return NULL
   }
-}
-puts "eco: $gates_upsized clock gates that drive more than 12 registers directly take ICGx4"
-
-# placement of every cell before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  return [[ord::get_db] findMaster "$stem$flavour"]
 }
 
-# repair on the routed wires
-# Setup repair stops after 500 moves: on the queue head's enables, which it cannot mend, the tree stage's repair
-# ran for over 1,400 moves without a gain (R11).
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning -max_iterations 500
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_gate_cloning
-set_dont_use $delay_cells
-
-# Unchanged cells stay where they are: only new and resized cells move in legalization.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict get $before $name] eq $now} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
+proc vt_swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isSequential]} {
+    return 0
   }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# nets whose cells are new, resized or moved lose their wires
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
     }
   }
+  return 1
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
   }
+  return [expr {double($slvt) / $cells}]
 }
-puts "eco: $changed cells new, resized or moved; [dict size $touched] nets rerouted"
-global_route -end_incremental
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+
+proc setup_slack {name} {
+  set worst 1.0
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc path_insts {path} {
+  set insts {}
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set inst [get_full_name [$pin instance]]
+    if {[lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# setup
+set swapped 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+  if {[llength $paths] == 0 || [slvt_share] > $slvt_limit} break
+  set pass_swaps 0
+  foreach path $paths {
+    foreach name [path_insts $path] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![vt_swappable $inst]} continue
+      set faster [vt_variant [$inst getMaster] SL]
+      if {$faster eq "NULL"} continue
+      $inst swapMaster $faster
+      incr pass_swaps
+    }
+  }
+  puts "eco: setup pass $pass, [llength $paths] failing endpoints, $pass_swaps cells to SLVT"
+  incr swapped $pass_swaps
+  if {$pass_swaps == 0} break
+}
+
+# hold
+# A cell is slowed one step (SLVT to LVT, LVT to RVT) only while the worst setup path through it keeps 20 ps.
+set slowed 0
+set slower_of {SL L L R}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+  if {[llength $paths] == 0} break
+  set pass_swaps 0
+  foreach path $paths {
+    foreach name [path_insts $path] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![vt_swappable $inst]} continue
+      set master [$inst getMaster]
+      if {![regexp {_(L|R|SL)$} [$master getName] -> current] || $current eq "R"} continue
+      set slower [vt_variant $master [dict get $slower_of $current]]
+      if {$slower eq "NULL"} continue
+      $inst swapMaster $slower
+      if {[setup_slack $name] < 20} {
+        $inst swapMaster $master
+      } else {
+        incr pass_swaps
+      }
+    }
+  }
+  puts "eco: hold pass $pass, [llength $paths] failing endpoints, $pass_swaps cells slowed"
+  incr slowed $pass_swaps
+  if {$pass_swaps == 0} break
+}
+puts "eco: $swapped cells to SLVT, $slowed cells slowed, SLVT share [format %.2f [expr {100 * [slvt_share]}]]%"
+eco_report after
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
