@@ -521,9 +521,14 @@ Weaknesses
        27 (entry 11's free condition) survive, and the bound is the proof.
        Bundles in the output and skid registers hold write credits, so the
        skid register leaves the bound as it was.
-     - None yet. The table can shrink to 1 + C + 6 entries with the
-       no-entry stall removed.
-     - mutants: made, 28 of 30 caught, these two survive
+     - The table holds 1 + C + 6 entries, the bound, and the no-entry
+       stall is removed. The bound is reached at C = 2, so the fill of a
+       candidate held in DC skips a busy entry.
+     - assertion in ``qs_scoreboard`` that an allocation finds a free
+       entry, which a table of 1 + C + 5 entries fails in 7 runs. Mutants:
+       passed, the entry free condition caught. Survivor 109 (the fill's
+       entry compare stuck at 1) writes only free entries' fields, which
+       nothing reads.
    * - W3
      - medium
      - The inverted name compare of the registered passing rule

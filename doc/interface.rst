@@ -264,7 +264,7 @@ Operand control
      - the result is a texture coordinate
    * - ``[19:15]``
      - tag
-     - ALU in-flight entry (0 to 11), or the texture tag when coord is set
+     - ALU in-flight entry (0 to 8), or the texture tag when coord is set
    * - ``[31:20]``
      - function
      - function bits of the packet
@@ -427,8 +427,10 @@ Meeting cases
      - source reads zero; destination is not written
    * - all 32 texture tags in use
      - the next texture sample or coordinate ALU operation waits before issue
-   * - all 12 ALU in-flight entries in use
-     - the next ALU operation without coord waits before issue
+   * - ALU operations without coord between acceptance and their write
+     - at most 9 are outstanding (one at issue, one in each of the two
+       collectors and six under write-buffer credits), and each holds one of
+       the 9 in-flight entries. Such an operation never waits for an entry
    * - write buffer (6) or texture request queue (3) fully reserved
      - bundles that need an entry wait in their collectors
    * - three sources in one bank

@@ -95,7 +95,7 @@ register each.
      - 1
      - Decode, base and count lookup, physical numbers, the scoreboard
        check of every source and the destination against all 32 tags and
-       12 in-flight entries, and the stalls. The issue register takes the
+       9 in-flight entries, and the stalls. The issue register takes the
        operation at E1.
    * - AR
      - 2
@@ -232,8 +232,8 @@ Units
      - Texture tags and ALU in-flight entries, their allocation, and the
        compares of DC.
      - 32 tags (busy, has_dest, quad, index, physical number, write mask,
-       remaining components), 12 entries (busy, arrived, has_dest, quad,
-       index, physical number, mask)
+       remaining components), 1 + C + 6 entries (busy, arrived,
+       has_dest, quad, index, physical number, mask)
    * - ``qs_bank_arbiter``
      - Collector allocation, age order, lane and bank arbitration, macro
        address, ``ce_in`` and ``we_in``.
@@ -488,7 +488,7 @@ registers alone. A place that is freed becomes available in the next cycle.
      - when the request leaves on ``tex_req``
      - L + 4 for a coordinate result
    * - in-flight entry
-     - 12
+     - 1 + C + 6
      - in DC by a plain ALU operation
      - when its result is written
      - from DC to the write
@@ -557,13 +557,22 @@ In-flight bound
 A plain ALU operation holds its entry from DC to its write. In that time it
 sits in the issue register (one operation), in a collector (C), or between
 the output register and its write, where the six write credits allow at
-most six. At most 1 + C + 6 of the 12 entries are therefore busy, and
-because the lowest free entry is always taken, entries 9 to 11 are never
-used at C = 2. Entries 10 and 11 are unused at every allowed C. The meeting
-case in which all 12 entries are in use cannot arise, and the no-entry
-stall is dead logic. This is a known weakness of the sizing. The table can
-shrink to 1 + C + 6 entries with the stall removed, which the design has
-not yet done.
+most six. At most 1 + C + 6 entries are therefore busy, and the table
+holds that many, 9 at C = 2 and 8 to 10 over the accepted range of C.
+The RTL derives the count (``ENTRIES``) from ``COLLECTORS``. An operation
+taken in DC always finds a free entry, so the table has no stall of its
+own. The entry number keeps its 4 bits in the tag field of ``alu_opd_ctrl``
+and ``alu_res_ctrl``.
+
+The bound is reached. With all 1 + C + 6 entries busy the issue register
+holds a plain ALU operation, so the next one waits in DC while its fields
+are written ahead of take. The free-entry index then reads 0, and the fill
+is suppressed for a busy entry, because entry 0's fields must stay while
+its result is owed.
+
+An assertion in ``qs_scoreboard`` fails the testbench when an entry is
+allocated with none free. A table of 1 + C + 5 entries fails it in 7 of the
+12 runs.
 
 Protocol models
 ---------------
@@ -1103,7 +1112,7 @@ its clock.
        The lookups happen the cycle before.
    * - intake register to issue register
      - 924 ps
-     - compares of four names against 32 tags and 12 entries, and the
+     - compares of four names against 32 tags and 9 entries, and the
        stall, which is registered before it reaches ``op_ready``
    * - return register to collector
      - 924 ps

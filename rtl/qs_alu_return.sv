@@ -1,4 +1,6 @@
-module qs_alu_return (
+module qs_alu_return #(
+  parameter int ENTRIES = 9
+) (
   input  logic                clk,
   input  logic                reset_n,
   input  logic                port_enable,
@@ -8,9 +10,9 @@ module qs_alu_return (
   input  logic [511:0]        alu_res_data,
   input  logic [19:0]         alu_res_ctrl,
 
-  input  logic [11:0][9:0]    entry_phys,
-  input  logic [11:0][3:0]    entry_mask,
-  input  logic [11:0]         entry_has_dest,
+  input  logic [ENTRIES-1:0][9:0] entry_phys,
+  input  logic [ENTRIES-1:0][3:0] entry_mask,
+  input  logic [ENTRIES-1:0]  entry_has_dest,
 
   output logic                res_valid,
   output logic [4:0]          res_tag,
@@ -98,7 +100,7 @@ module qs_alu_return (
   always_comb begin
     phys_wide = '0;
     mask_wide = '0;
-    for (int e = 0; e < 12; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       phys_wide[e] = entry_phys[e];
       mask_wide[e] = entry_mask[e] & {4{entry_has_dest[e]}};
     end

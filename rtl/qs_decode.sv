@@ -1,4 +1,6 @@
-module qs_decode (
+module qs_decode #(
+  parameter int ENTRIES = 9
+) (
   input  logic                  clk,
   input  logic                  reset_n,
 
@@ -25,7 +27,7 @@ module qs_decode (
   input  logic [2:0][3:0]       sb_wait_mask,
   input  logic [4:0]            sb_free_tag,
   input  logic [3:0]            sb_free_entry,
-  input  logic [11:0]           entry_arrived,
+  input  logic [ENTRIES-1:0]    entry_arrived,
 
   input  logic                  ret_valid,
   input  logic [4:0]            ret_tag,
@@ -81,8 +83,8 @@ module qs_decode (
   logic [2:0]        entry_done;
   logic [2:0]        res_hit;
   logic [2:0]        arrived_wait;
-  logic [2:0][11:0]  dc_wait_entry;
-  logic [2:0][11:0]  wait_entry;
+  logic [2:0][ENTRIES-1:0] dc_wait_entry;
+  logic [2:0][ENTRIES-1:0] wait_entry;
 
   // base plus a five-bit index; the upper half only increments, so its carry selects
   function automatic logic [9:0] physical(input logic [9:0] base, input logic [4:0] index);
@@ -156,7 +158,7 @@ module qs_decode (
   // issue register waits
   // the entry a source waits on, one-hot, so the arrived check is a short and-or
   for (genvar s = 0; s < 3; s++) begin : g_wait_source
-    for (genvar e = 0; e < 12; e++) begin : g_wait_entry
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_wait_entry
       assign dc_wait_entry[s][e] = ~sb_wait_tag[s] & (sb_wait_id[s] == e);
     end
   end

@@ -1,5 +1,6 @@
 module qs_scoreboard #(
-  parameter int COLLECTORS = 2
+  parameter int COLLECTORS = 2,
+  parameter int ENTRIES = 9
 ) (
   input  logic                                clk,
   input  logic                                reset_n,
@@ -50,10 +51,10 @@ module qs_scoreboard #(
   output logic [31:0][9:0]                    tag_phys,
   output logic [31:0][3:0]                    tag_mask,
   output logic [31:0]                         tag_has_dest,
-  output logic [11:0][9:0]                    entry_phys,
-  output logic [11:0][3:0]                    entry_mask,
-  output logic [11:0]                         entry_has_dest,
-  output logic [11:0]                         entry_arrived
+  output logic [ENTRIES-1:0][9:0]             entry_phys,
+  output logic [ENTRIES-1:0][3:0]             entry_mask,
+  output logic [ENTRIES-1:0]                  entry_has_dest,
+  output logic [ENTRIES-1:0]                  entry_arrived
 );
 
   // texture tags
@@ -63,29 +64,28 @@ module qs_scoreboard #(
   logic [31:0][4:0]       tag_idx;
 
   // alu in-flight entries
-  logic [11:0]            entry_busy;
-  logic [11:0][4:0]       entry_quad;
-  logic [11:0][4:0]       entry_idx;
+  logic [ENTRIES-1:0]     entry_busy;
+  logic [ENTRIES-1:0][4:0] entry_quad;
+  logic [ENTRIES-1:0][4:0] entry_idx;
 
   logic [31:0]            tag_quad_eq;
-  logic [11:0]            entry_quad_eq;
+  logic [ENTRIES-1:0]     entry_quad_eq;
   logic [31:0][3:0]       remaining_now;
   logic [2:0][31:0]       tag_match;
-  logic [2:0][11:0]       entry_match;
+  logic [2:0][ENTRIES-1:0] entry_match;
   logic [31:0]            tag_dest_match;
-  logic [11:0]            entry_dest_match;
+  logic [ENTRIES-1:0]     entry_dest_match;
   logic [2:0][4:0]        tag_id;
   logic [2:0][3:0]        tag_wait;
   logic [2:0][3:0]        entry_id;
   logic [2:0][3:0]        entry_wait;
   logic [2:0]             raw_stall;
-  logic [11:0]            entry_unwritten;
+  logic [ENTRIES-1:0]     entry_unwritten;
   logic                   waw;
   logic                   war;
   logic [COLLECTORS-1:0]  war_coll;
   logic                   war_issue;
   logic                   no_tag;
-  logic                   no_entry;
   logic                   needs_tag;
   logic                   needs_entry;
   logic                   tag_alloc;
@@ -103,7 +103,7 @@ module qs_scoreboard #(
       remaining_now[t] = tag_remaining[t] & ~({4{ret_valid & (ret_tag == t[4:0])}} & ret_mask);
       tag_dest_match[t] = tag_quad_eq[t] & (tag_idx[t] == dc_dest);
     end
-    for (int e = 0; e < 12; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       entry_quad_eq[e] = entry_busy[e] & (entry_quad[e] == dc_quad);
       entry_dest_match[e] = entry_quad_eq[e] & (entry_idx[e] == dc_dest);
       entry_unwritten[e] = entry_arrived[e] | (res_valid & (res_tag == {1'b0, e[3:0]}));
@@ -115,7 +115,7 @@ module qs_scoreboard #(
     logic        src_valid;
     logic [4:0]  src_idx;
     logic [31:0] tag_hit;
-    logic [11:0] entry_hit;
+    logic [ENTRIES-1:0] entry_hit;
     logic [4:0]  tag_sum;
     logic [3:0]  tag_mask_sum;
     logic [3:0]  entry_sum;
@@ -128,7 +128,7 @@ module qs_scoreboard #(
       for (int t = 0; t < 32; t++) begin
         tag_hit[t] = src_valid & tag_has_dest[t] & tag_quad_eq[t] & (tag_idx[t] == src_idx);
       end
-      for (int e = 0; e < 12; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         entry_hit[e] = src_valid & entry_has_dest[e] & entry_quad_eq[e] & (entry_idx[e] == src_idx);
       end
     end
@@ -142,7 +142,7 @@ module qs_scoreboard #(
         tag_sum = tag_sum | ({5{tag_hit[t]}} & t[4:0]);
         tag_mask_sum = tag_mask_sum | ({4{tag_hit[t]}} & tag_mask[t] & remaining_now[t]);
       end
-      for (int e = 0; e < 12; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         entry_sum = entry_sum | ({4{entry_hit[e]}} & e[3:0]);
         entry_mask_sum = entry_mask_sum | ({4{entry_hit[e]}} & entry_mask[e]);
       end
@@ -193,7 +193,7 @@ module qs_scoreboard #(
       end
     end
     free_entry = 4'd0;
-    for (int e = 11; e >= 0; e--) begin
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (!entry_busy[e]) begin
         free_entry = e[3:0];
       end
@@ -201,12 +201,11 @@ module qs_scoreboard #(
   end
 
   assign no_tag = needs_tag & (&tag_busy);
-  assign no_entry = needs_entry & (&entry_busy);
 
   // a configuration packet waits for an idle block
   assign idle = ~(|tag_busy) & ~(|entry_busy) & ~(|coll_busy) & ~issue_valid;
 
-  assign hold = ((dc_is_alu | dc_is_sample) & (waw | war | (|raw_stall) | no_tag | no_entry)) | (dc_is_config & ~idle);
+  assign hold = ((dc_is_alu | dc_is_sample) & (waw | war | (|raw_stall) | no_tag)) | (dc_is_config & ~idle);
 
   assign tag_alloc = take & needs_tag;
   assign entry_alloc = take & needs_entry;
@@ -248,10 +247,10 @@ module qs_scoreboard #(
   // in-flight table
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      entry_busy <= 12'd0;
-      entry_arrived <= 12'd0;
+      entry_busy <= '0;
+      entry_arrived <= '0;
     end else begin
-      for (int e = 0; e < 12; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         if (entry_alloc & (free_entry == e[3:0])) begin
           entry_busy[e] <= 1'b1;
           entry_arrived[e] <= 1'b0;
@@ -265,9 +264,17 @@ module qs_scoreboard #(
     end
   end
 
+  // the table has no stall of its own, because it holds the in-flight bound
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 12; e++) begin
-      if (entry_fill & (free_entry == e[3:0])) begin
+    if (reset_n & entry_alloc) begin
+      assert (~&entry_busy);
+    end
+  end
+
+  // a candidate held in decode while every entry is busy sees free_entry 0, and entry 0 keeps its fields
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_fill & ~entry_busy[e] & (free_entry == e[3:0])) begin
         entry_has_dest[e] <= dc_has_dest;
         entry_quad[e] <= dc_quad;
         entry_idx[e] <= dc_dest;

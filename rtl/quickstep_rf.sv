@@ -34,6 +34,10 @@ module quickstep_rf #(
 
   localparam int C = COLLECTORS;
 
+  // a plain alu operation holds its entry in the issue register, in a collector or under one of the six write
+  // credits, so no more entries can be busy
+  localparam int ENTRIES = 1 + C + 6;
+
   // reset
   logic rst_q;
   logic reset_n;
@@ -98,10 +102,10 @@ module quickstep_rf #(
   logic [31:0][9:0]     tag_phys;
   logic [31:0][3:0]     tag_mask;
   logic [31:0]          tag_has_dest;
-  logic [11:0][9:0]     entry_phys;
-  logic [11:0][3:0]     entry_mask;
-  logic [11:0]          entry_has_dest;
-  logic [11:0]          entry_arrived;
+  logic [ENTRIES-1:0][9:0] entry_phys;
+  logic [ENTRIES-1:0][3:0] entry_mask;
+  logic [ENTRIES-1:0]   entry_has_dest;
+  logic [ENTRIES-1:0]   entry_arrived;
 
   // returns and results
   logic                 ret_valid;
@@ -189,7 +193,9 @@ module quickstep_rf #(
     .head_data   (head_data)
   );
 
-  qs_decode u_decode (
+  qs_decode #(
+    .ENTRIES (ENTRIES)
+  ) u_decode (
     .clk             (clk),
     .reset_n         (reset_n),
     .head_valid      (head_valid),
@@ -244,7 +250,8 @@ module quickstep_rf #(
   );
 
   qs_scoreboard #(
-    .COLLECTORS (C)
+    .COLLECTORS (C),
+    .ENTRIES    (ENTRIES)
   ) u_scoreboard (
     .clk            (clk),
     .reset_n        (reset_n),
@@ -482,7 +489,9 @@ module quickstep_rf #(
     .tw_data       (tw_data)
   );
 
-  qs_alu_return u_alu_return (
+  qs_alu_return #(
+    .ENTRIES (ENTRIES)
+  ) u_alu_return (
     .clk            (clk),
     .reset_n        (reset_n),
     .port_enable    (port_enable),

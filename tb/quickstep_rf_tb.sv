@@ -8,6 +8,8 @@ module quickstep_rf_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int STALL_LIMIT = 1500;
   localparam int DRAIN_CYCLES = 24;
+  localparam int COLLECTORS = 2;
+  localparam int ALU_ENTRIES = 1 + COLLECTORS + 6;
 
   localparam int LINE_OP = 0;
   localparam int LINE_RESET = 1;
@@ -369,7 +371,7 @@ module quickstep_rf_tb;
     open_bundles--;
     bundle_edge[line] = edge_count;
     bundle_tag[line] = int'(ctrl[19:15]);
-    if (!ctrl[14] && ctrl[19:15] >= 5'd12) begin
+    if (!ctrl[14] && int'(ctrl[19:15]) >= ALU_ENTRIES) begin
       report_error($sformatf("bundle of line %0d carries ALU entry %0d", line, ctrl[19:15]));
     end
   endtask

@@ -89,8 +89,6 @@ Open (each stands in signoff/pending or the design review with its figure):
 - The cell count is well above the requirement's 50,000 (review W8).
 - The throughput margin is thin: bench seeds 1 to 9 gave 499.0 to 520.6 operations per
   kilocycle before the skid register (review W1).
-- Entries 9 to 11 of the ALU in-flight table are never used, so two mutants there survive
-  (review W2).
 
 ## Use
 
