@@ -89,16 +89,15 @@ set swapped 0
 for {set pass 0} {$pass < 10} {incr pass} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
   if {[llength $paths] == 0 || [slvt_share] > $slvt_limit} break
+  set names [lsort -unique [concat {*}[lmap path $paths {path_insts $path}]]]
   set pass_swaps 0
-  foreach path $paths {
-    foreach name [path_insts $path] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || ![vt_swappable $inst]} continue
-      set faster [vt_variant [$inst getMaster] SL]
-      if {$faster eq "NULL"} continue
-      $inst swapMaster $faster
-      incr pass_swaps
-    }
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![vt_swappable $inst]} continue
+    set faster [vt_variant [$inst getMaster] SL]
+    if {$faster eq "NULL"} continue
+    $inst swapMaster $faster
+    incr pass_swaps
   }
   puts "eco: setup pass $pass, [llength $paths] failing endpoints, $pass_swaps cells to SLVT"
   incr swapped $pass_swaps
@@ -112,21 +111,20 @@ set slower_of {SL L L R}
 for {set pass 0} {$pass < 4} {incr pass} {
   set paths [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
   if {[llength $paths] == 0} break
+  set names [lsort -unique [concat {*}[lmap path $paths {path_insts $path}]]]
   set pass_swaps 0
-  foreach path $paths {
-    foreach name [path_insts $path] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || ![vt_swappable $inst]} continue
-      set master [$inst getMaster]
-      if {![regexp {_(L|R|SL)$} [$master getName] -> current] || $current eq "R"} continue
-      set slower [vt_variant $master [dict get $slower_of $current]]
-      if {$slower eq "NULL"} continue
-      $inst swapMaster $slower
-      if {[setup_slack $name] < 20} {
-        $inst swapMaster $master
-      } else {
-        incr pass_swaps
-      }
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![vt_swappable $inst]} continue
+    set master [$inst getMaster]
+    if {![regexp {_(L|R|SL)$} [$master getName] -> current] || $current eq "R"} continue
+    set slower [vt_variant $master [dict get $slower_of $current]]
+    if {$slower eq "NULL"} continue
+    $inst swapMaster $slower
+    if {[setup_slack $name] < 20} {
+      $inst swapMaster $master
+    } else {
+      incr pass_swaps
     }
   }
   puts "eco: hold pass $pass, [llength $paths] failing endpoints, $pass_swaps cells slowed"
