@@ -100,3 +100,34 @@ $(VIEW_CORNERS:%=views-%): views-%:
 	mkdir -p $(VIEWS)
 	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -threads 1 -exit flow/scripts/views.tcl > $(VIEWS)/$*.log 2>&1
+
+# generated tables of the floorplan note and the integration notes, from one run's final database and sign-off
+# reports: NOTE_RUN=R12 NOTE_RESULTS=folder NOTE_SIGNOFF=folder NOTE_OWN=folder
+NOTE_RUN ?=
+NOTE_RESULTS ?= $(RESULTS)
+NOTE_SIGNOFF ?= build/signoff/full
+NOTE_OWN ?= build/signoff/own
+NOTE_WORK := build/floorplan_note
+NOTE_DB = $(NOTE_RESULTS)/6_final.odb
+NOTE_LIBS = $(shell $(MAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(NOTE_WORK)/flow \
+  print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+
+# Each report keeps its exit status beside it, since a failing target still belongs in the note.
+.PHONY: floorplan-note
+floorplan-note:
+	test -n "$(NOTE_RUN)" || { echo "ERROR NOTE_RUN must name the run"; exit 2; }
+	mkdir -p $(NOTE_WORK)
+	openroad -python -threads 2 -exit tests/targets/utilization.py $(NOTE_RESULTS)/2_floorplan.odb $(NOTE_DB) \
+	  > $(NOTE_WORK)/utilization.log 2>&1; echo $$? > $(NOTE_WORK)/utilization.status
+	env ODB=$(NOTE_DB) CORNER=slow LIB_FILES="$(call NOTE_LIBS,SLOW_LIB_FILES)" SPEF=$(NOTE_SIGNOFF)/parasitics/SS.spef \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 2 -exit tests/targets/read_slack.tcl \
+	  > $(NOTE_WORK)/read_slack.log 2>&1; echo $$? > $(NOTE_WORK)/read_slack.status
+	env ODB=$(NOTE_DB) CORNER=slow LIB_FILES="$(call NOTE_LIBS,SLOW_LIB_FILES)" SPEF=$(NOTE_SIGNOFF)/parasitics/SS.spef \
+	  FLOW_HOME=$(FLOW_HOME) OUT=$(NOTE_WORK) openroad -no_init -threads 2 -exit tests/targets/clock_report.tcl \
+	  > $(NOTE_WORK)/clock_slow.log 2>&1; echo $$? > $(NOTE_WORK)/clock_slow.status
+	env ODB=$(NOTE_DB) CORNER=fast LIB_FILES="$(call NOTE_LIBS,FAST_LIB_FILES)" SPEF=$(NOTE_SIGNOFF)/parasitics/FF.spef \
+	  FLOW_HOME=$(FLOW_HOME) OUT=$(NOTE_WORK) openroad -no_init -threads 2 -exit tests/targets/clock_report.tcl \
+	  > $(NOTE_WORK)/clock_fast.log 2>&1; echo $$? > $(NOTE_WORK)/clock_fast.status
+	openroad -python -threads 2 -exit flow/scripts/floorplan_note.py --run $(NOTE_RUN) --database $(NOTE_DB) \
+	  --signoff $(NOTE_SIGNOFF) --own $(NOTE_OWN) --reports $(NOTE_WORK) \
+	  --floorplan-tables doc/floorplan_tables.rst --integration-tables doc/integration_tables.rst
