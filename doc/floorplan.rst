@@ -13,8 +13,8 @@ pins.tcl and pdn.tcl), which find the macros, ports and regions by query.
 
 Every table in this note is written by ``make floorplan-note`` from the
 final database and the sign-off reports of the run that its title names.
-The prose gives no figure of a database. The tables are regenerated for
-each hand-off, for example::
+Figures of the layout stand only in these tables, which are regenerated
+for each hand-off, for example::
 
    make floorplan-note NOTE_RUN=R12 NOTE_RESULTS=<results folder> \
      NOTE_SIGNOFF=<sign-off folder> NOTE_OWN=<own scripts' folder>
@@ -37,9 +37,9 @@ Regions
 -------
 
 West to east the core holds the west column, slices 0 and 1, the spine,
-slices 2 and 3 and a 2 um strip. The macros fill the lower 168 um of the
-slices, and the north band lies above them across the whole width of the
-slices. The regions are not fenced, because a fence of the west column left
+slices 2 and 3 and a 2 um strip. The macros fill two rows at the south of
+the slices, and the north band lies above them across the whole width of
+the slices. The regions are not fenced, because a fence of the west column left
 repair buffers that the legalizer could not place (the specification,
 section Regions). The pins and the macros alone hold the placement to the
 regions. Signals cross the macros on M5 to M7, since the macros block M1 to

@@ -13,8 +13,8 @@ the macro placement and the pin order are given in the Quickstep-RF
 floorplan note.
 
 The tables are written by ``make floorplan-note`` from the final database
-and the sign-off reports of the run that each title names. The prose gives
-no figure of a database.
+and the sign-off reports of the run that each title names, and figures of
+the layout stand only in them.
 
 Placement and pins
 ------------------
@@ -157,6 +157,10 @@ from those points to the cells and macros, is held to 2% of the supply on
 each rail, with 3 mW for each macro at full activity. That is the block's
 share. The drop in the bumps, the package and the board adds to it and must
 be budgeted by the chip.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin feed
+   :end-before: .. end feed
 
 .. include:: floorplan_tables.rst
    :start-after: .. begin ir

@@ -374,6 +374,26 @@ for bterm in block.getBTerms():
                                      for box in bpin.getBoxes())
         supply_pins[bterm.getName()] = ", ".join(f"{count} on {layer}" for layer, count in sorted(layers.items()))
 
+# feed points
+# A bump is taken as the middle point of three on one strap, 6.4 um apart.
+rows = []
+for net in ("VDD", "VSS"):
+    points = sources.get(net, [])
+    if not points:
+        fail(f"the sign-off configuration has no feed points for {net}")
+    layers = sorted({point[0] for point in points})
+    straps = sorted({round(point[1], 3) for point in points})
+    places = {(round(point[1], 3), round(point[2], 3)) for point in points}
+    centres = sorted({y for x, y in places if (x, round(y - 6.4, 3)) in places and (x, round(y + 6.4, 3)) in places})
+    used = re.search(rf"{net} at the (\d+) points", " ".join(checks.get("ir", {}).get("notes", [])))
+    if not used or int(used.group(1)) != len(points):
+        fail(f"the sign-off of run {run} fed {net} at other points than the configuration's {len(points)}")
+    rows.append([net, len(points), ", ".join(layers), len(straps), f"{straps[0]:.2f} to {straps[-1]:.2f}",
+                 ", ".join(f"{y:.2f}" for y in centres)])
+integration.append(section("feed", table(
+    f"Feed points of the power table of the sign-off configuration, as many as the sign-off of run {run} used",
+    ["net", "points", "layer", "straps fed", "x of the straps (um)", "y of the bump centres (um)"], rows)))
+
 ir = check_items("ir")
 power_check = check_items("power")
 rows = []
