@@ -93,8 +93,9 @@ Clock
 ``clk`` is the only clock. It runs at 1.0 GHz in functional mode and at
 100 MHz for scan shift, and enters at the middle of the south edge. The
 chip drives it from its own tree, and the block's Liberty views leave the
-source latency to the chip. The tree holds the registers on port paths, the
-macros among them, to within 50 ps of the mean arrival at every corner.
+source latency to the chip. The registers on port paths, the macros among
+them, must lie within 50 ps of the mean arrival at every corner, and the
+tables give how far they lie.
 
 .. include:: floorplan_tables.rst
    :start-after: .. begin clock
@@ -133,16 +134,17 @@ even number of flops delivers its input unchanged and one with an odd number
 inverts it. The lengths may change by a few flops with each run, so the test
 program takes them from the delivered netlist. Each chain ends on a register
 with a synchronous reset, so in functional mode every ``scan_out`` is known
-once the block has been reset. The macros are not scanned, may be written while shifting, and
-hold undefined values afterwards, so a reset follows every scan session.
+once the block has been reset. The macros are not scanned, may be written
+while shifting, and hold undefined values afterwards, so a reset follows
+every scan session.
 
 Supply
 ------
 
 The block has one supply, VDD, and one ground, VSS. Its supply pins are its
 M9 straps, and the chip grid lands on every one of them. M8 and M9 carry the
-chip's power grid over the whole block, so the chip must continue the same
-straps, at the same width and pitch, across the block.
+chip's power grid over the whole block, so the chip's grid must meet the
+block's M8 and M9 straps at their width and pitch.
 
 .. include:: floorplan_tables.rst
    :start-after: .. begin grid
@@ -190,11 +192,11 @@ The 40 instances are copies of one hardened block, with one GDS, one LEF,
 one netlist and one Liberty view per corner. They share no logic and no
 signal. Each has its own clock and reset pins, its own ALU and operation
 stream, its own texture request and return ports with their own 32 tags, and
-its own 16 scan chains, which the chip's scan routing connects. What they
-share is the chip's clock tree, power grid and bumps and the texture unit.
-The chip must balance its clock tree so that every instance's ``clk`` meets
-the budgets of its own neighbours, and the texture unit must send every
-return to the instance that issued its tag. Each instance sits at its own
+its own 16 scan chains, which the chip's scan routing connects. They share
+the chip's clock tree, power grid and bumps. Each instance connects to the
+texture unit that its cluster shares, which must send every return to the
+port that issued its tag. The chip must balance its clock tree so that
+every instance's ``clk`` meets the budgets of its own neighbours. Each instance sits at its own
 offset from the bump array, so the IR figures hold for the analysed
 placement only and are to be checked again for each placement once the bump
 map is given. The chip's power for the register files is 40 times the

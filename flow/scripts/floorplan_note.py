@@ -182,8 +182,8 @@ for (component, bank), inst in sorted(macros.items(), key=lambda item: (item[0][
         f"{bottom - core_bottom:.1f} to {top - core_bottom:.1f}"])
 floorplan.append(section("macros", table(
     f"Macro placement, run {run}",
-    ["instance", "bank", "component", "lower-left corner (um)", "orientation", "pin edge (layer)", "pins face",
-     "read pins, y (um)"],
+    ["instance", "bank", "component", "lower-left corner in the core (um)", "orientation", "pin edge (layer)",
+     "pins face", "read pins, y in the core (um)"],
     macro_rows, [34, 6, 10, 14, 10, 10, 10, 12])))
 
 # regions
@@ -256,7 +256,7 @@ for bank in range(4):
                    ", ".join(sorted({reads[(component, bank)]["spans"] for component in range(4)}))])
 body = table(f"Worst read slack (ps) from each macro's clock to its read register, SS, run {run}",
              ["bank", "x", "y", "z", "w", "worst", "read paths"], rows)
-body += table(f"Clock arrival (ps) at the macro and at its worst read register, SS, run {run}",
+body += table(f"Clock arrival (ps) at each macro, late, and at its worst read register, early, SS, run {run}",
               ["bank", "x", "y", "z", "w"],
               [[bank] + [f"{reads[(component, bank)]['launch']:.1f} / {reads[(component, bank)]['capture']:.1f}"
                          for component in range(4)] for bank in range(4)])
