@@ -39,8 +39,8 @@ Regions
 West to east the core holds the west column, slices 0 and 1, the spine,
 slices 2 and 3 and a 2 um strip. The macros fill two rows at the south of
 the slices, and the north band lies above them across the whole width of
-the slices. The regions are not fenced, because a fence of the west column left
-repair buffers that the legalizer could not place (the specification,
+the slices. The regions are not fenced, because a fence of the west column
+left repair buffers that the legalizer could not place (the specification,
 section Regions). The pins and the macros alone hold the placement to the
 regions. Signals cross the macros on M5 to M7, since the macros block M1 to
 M4 only.
@@ -64,9 +64,9 @@ that edge to the channel of its slice. The left macro of a row is mirrored
 (R180 and MX), so that its read pins come up to the middle of the slice and
 meet those of the upper row at the row boundary. The read registers of all
 four banks of a slice then sit in one stretch of the channel. The
-specification's table of macro corners was drawn for the outline of R01
-(core width 327.7 um). The corners below are those of the frozen outline, in
-core coordinates.
+specification's table of macro corners was drawn for the earlier outline
+with a core width of 327.7 um. The corners below are those of the frozen
+outline, in core coordinates.
 
 .. include:: floorplan_tables.rst
    :start-after: .. begin macros
@@ -80,8 +80,8 @@ Read slack per bank
 -------------------
 
 A bank read is a single-cycle path from the macro's clock pin, through its
-218 ps access time (the typical view, derated by 10% in the
-constraints), to the read register flops beside its read pins. Every macro
+218 ps access time (the typical view, derated by 10% in the constraints),
+to the read register flops beside its read pins. Every macro
 is clocked from the net that clocks the gate of its own read registers,
 through two buffers, so that it arrives about as late as they do. The slack
 below is measured by tests/targets/read_slack.tcl at SS with the sign-off

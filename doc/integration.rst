@@ -195,12 +195,12 @@ stream, its own texture request and return ports with their own 32 tags, and
 its own 16 scan chains, which the chip's scan routing connects. They share
 the chip's clock tree, power grid and bumps. Each instance connects to the
 texture unit that its cluster shares, which must send every return to the
-port that issued its tag. The chip must balance its clock tree so that
-every instance's ``clk`` meets the budgets of its own neighbours. Each instance sits at its own
-offset from the bump array, so the IR figures hold for the analysed
-placement only and are to be checked again for each placement once the bump
-map is given. The chip's power for the register files is 40 times the
-power of one instance under the workload.
+port that issued its tag. The chip must balance its clock tree so that every
+instance's ``clk`` meets the budgets of its own neighbours. Each instance
+sits at its own offset from the bump array, so the IR figures hold for the
+analysed placement only and are to be checked again for each placement once
+the bump map is given. The chip's power for the register files is 40 times
+the power of one instance under the workload.
 
 Hand-off
 --------

@@ -132,7 +132,8 @@ def pin_boxes(inst, names=None):
             continue
         if names and not re.match(names, iterm.getMTerm().getName()):
             continue
-        layers = {shape.getTechLayer().getName() for mpin in iterm.getMTerm().getMPins() for shape in mpin.getGeometry()}
+        layers = {shape.getTechLayer().getName() for mpin in iterm.getMTerm().getMPins()
+                  for shape in mpin.getGeometry()}
         box = iterm.getBBox()
         boxes.append((", ".join(sorted(layers)), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
     return boxes
@@ -239,7 +240,8 @@ text = report_log("read_slack", r"(PASS|FAIL) worst read slack")
 reads = {}
 for line in text.splitlines():
     match = re.match(r"(PASS|FAIL) slice (\d) bank (\d): read slack ([-+\d.]+) ps at (\S+), macro clock ([\d.]+) ps "
-                     r"late, register clock ([\d.]+) ps early, dout to (\d+) read register flops(.*), paths (.*)$", line)
+                     r"late, register clock ([\d.]+) ps early, dout to (\d+) read register flops(.*), paths (.*)$",
+                     line)
     if match:
         verdict, component, bank, slack, endpoint, launch, capture, flops, extra, spans = match.groups()
         reads[(int(component), int(bank))] = dict(verdict=verdict, slack=float(slack), launch=float(launch),
@@ -262,11 +264,12 @@ body += table(f"Clock arrival (ps) at each macro, late, and at its worst read re
                          for component in range(4)] for bank in range(4)])
 misses = [key for key, value in reads.items() if value["verdict"] != "PASS"]
 others = [key for key, value in reads.items() if value["extra"]]
-multicycles = [f"{path.name}:{number}" for path in sorted((root / "constraints").glob("*.sdc"))
-               for number, line in enumerate(path.read_text().splitlines(), 1)
+multicycles = [f"{path.name}:{line_number}" for path in sorted((root / "constraints").glob("*.sdc"))
+               for line_number, line in enumerate(path.read_text().splitlines(), 1)
                if re.match(r"\s*set_multicycle_path\b", line)]
+parasitics = "read from the sign-off extraction" if "read from" in corner.group(2) else corner.group(2)
 body += (f"\nThe read slacks were measured by tests/targets/read_slack.tcl at the {corner.group(1)} corner on the "
-         f"final database of run {run}, with parasitics {'read from the sign-off extraction' if 'read from' in corner.group(2) else corner.group(2)}. "
+         f"final database of run {run}, with parasitics {parasitics}. "
          f"{16 - len(misses)} of 16 macros meet the target. ")
 body += (f"Every read data bit of every macro ends on a read register flop"
          if not others else f"{len(others)} macros also drive other endpoints")
@@ -443,7 +446,8 @@ for corner in ("slow", "fast"):
     verdict = re.search(r"^(PASS|FAIL) port registers within", text, re.MULTILINE).group(1)
     clock_rows.append([{"slow": "SS", "fast": "FF"}[corner], f"{mean:.1f}", f"{low:.1f} to {high:.1f} ({spread:.1f})",
                        f"{macro_low:.1f} to {macro_high:.1f}", f"{port_low:+.1f} to {port_high:+.1f} "
-                       f"({port_spread:.1f}), {int(count)} registers", f"{gates:.0f}, {gate_low:.1f} to {gate_high:.1f}",
+                       f"({port_spread:.1f}), {int(count)} registers",
+                       f"{gates:.0f}, {gate_low:.1f} to {gate_high:.1f}",
                        verdict])
 body = table(f"Clock tree at the port registers and flops (ps), tests/targets/clock_report.tcl on run {run}",
              ["corner", "mean insertion delay of the flops", "flops (spread)", "macros",
