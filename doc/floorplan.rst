@@ -50,7 +50,7 @@ M4 only.
    :end-before: .. end regions
 
 The region widths follow from the specification, section Regions: a 16 um
-west column, a 20 um spine and a 2 um east strip, with the rest shared out
+west column, a 20 um spine and a 2 um east strip, with the rest divided
 equally between the four channels.
 
 Macros

@@ -5,7 +5,7 @@ Quickstep-RF is the pixel shader register file of one shader cluster, a
 flat ASAP7 block with one clock at 1.0 GHz and 16 ``fakeram_256x128``
 macros. The chip carries 40 identical instances, one per cluster. Each
 instance sits between its cluster's operation stream on the south edge, its
-ALU on the north edge and the shared texture unit on the west edge. The
+ALU on the north edge and the texture unit on the west edge. The
 ports and their protocols are specified in the Quickstep-RF interface
 specification, and the design in the Quickstep-RF specification. These
 notes state what the chip must provide and what it receives. The outline,
@@ -194,8 +194,8 @@ signal. Each has its own clock and reset pins, its own ALU and operation
 stream, its own texture request and return ports with their own 32 tags, and
 its own 16 scan chains, which the chip's scan routing connects. They share
 the chip's clock tree, power grid and bumps. Each instance connects to the
-texture unit that its cluster shares, which must send every return to the
-port that issued its tag. The chip must balance its clock tree so that every
+texture unit of its cluster, which must send every return to the port that
+issued its tag. The chip must balance its clock tree so that every
 instance's ``clk`` meets the budgets of its own neighbours. Each instance
 sits at its own offset from the bump array, so the IR figures hold for the
 analysed placement only and are to be checked again for each placement once
