@@ -41,7 +41,6 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.40
-export PRE_GLOBAL_PLACE_TCL = $(QS_ROOT)/flow/scripts/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(QS_ROOT)/flow/scripts/place_post.tcl
 export POST_RESIZE_TCL = $(QS_ROOT)/flow/scripts/supplies.tcl
 

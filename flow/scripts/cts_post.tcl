@@ -116,6 +116,7 @@ foreach iterm $::sram_clock_pins {
   puts "cts: [$sram getName] clocked from [$tap getName] as [$register getName]"
   incr count
 }
+source [file join [file dirname [info script]] clock_leaves.tcl]
 global_connect
 detailed_placement
 
@@ -136,6 +137,8 @@ report_clock_skew -setup -corner slow -digits 1
 report_clock_skew -hold -corner fast -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # timing repair
 # Setup first, then hold. The platform bars every *xp* cell, the HB delay cells among them, so hold repair would

@@ -1,8 +1,13 @@
 source [file join [file dirname [info script]] eco_load.tcl]
 
-# One set of extraction rules serves both corners.
-read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_before.spef
+# One set of extraction rules serves both corners. A swap drops the parasitics of the nets on the cell, so they are
+# read again after each round of swaps: without that the slack after 715 swaps on R12 read -1,241 ps, and -192.8 ps
+# in a new session.
+proc read_parasitics {} {
+  read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+read_parasitics
 
 proc eco_report {label} {
   puts "eco: $label"
@@ -99,6 +104,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
     $inst swapMaster $faster
     incr pass_swaps
   }
+  read_parasitics
   puts "eco: setup pass $pass, [llength $paths] failing endpoints, $pass_swaps cells to SLVT"
   incr swapped $pass_swaps
   if {$pass_swaps == 0} break
@@ -112,7 +118,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set paths [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
   if {[llength $paths] == 0} break
   set names [lsort -unique [concat {*}[lmap path $paths {path_insts $path}]]]
-  set pass_swaps 0
+  set trial {}
   foreach name $names {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![vt_swappable $inst]} continue
@@ -121,11 +127,22 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set slower [vt_variant $master [dict get $slower_of $current]]
     if {$slower eq "NULL"} continue
     $inst swapMaster $slower
-    if {[setup_slack $name] < 20} {
+    lappend trial [list $inst $master]
+  }
+  read_parasitics
+  set pass_swaps 0
+  set reverted 0
+  foreach swap $trial {
+    lassign $swap inst master
+    if {[setup_slack [$inst getName]] < 20} {
       $inst swapMaster $master
+      incr reverted
     } else {
       incr pass_swaps
     }
+  }
+  if {$reverted > 0} {
+    read_parasitics
   }
   puts "eco: hold pass $pass, [llength $paths] failing endpoints, $pass_swaps cells slowed"
   incr slowed $pass_swaps

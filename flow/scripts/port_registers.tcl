@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] geometry.tcl]
 
 # port registers beside their pins
 # The first and last register stage of every interface is found from its ports through the logic between them,
-# and held beside its pins while the global placer places the rest, so that the paths with a port budget are
-# short and have room for hold delay. The detailed placer legalizes them afterwards, unfenced.
+# and moved beside its pins once the global placer is done, so that the paths with a port budget are short and
+# have room for hold delay. The detailed placer legalizes them, unfenced. Held in place during global placement
+# instead, they left the placer's timing-driven repair running for over 25 minutes on long wires to the edges.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set search_depth 4
@@ -74,7 +75,7 @@ foreach bterm [$block getBTerms] {
 # from the edge, one cell pitch apart, and the legalizer spreads them along it.
 set step 1.4
 set taken [dict create]
-set ::port_register_insts {}
+set moved 0
 dict for {name pins} $ports_of {
   set inst [$block findInst $name]
   set edges [lsort -unique [lmap pin $pins {lindex $pin 2}]]
@@ -100,7 +101,6 @@ dict for {name pins} $ports_of {
     set y [expr {$::floorplan::core_bottom + $inset / 2.0}]
   }
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus FIRM
-  lappend ::port_register_insts $inst
+  incr moved
 }
-puts "port registers: [llength $::port_register_insts] held beside their pins"
+puts "port registers: $moved moved beside their pins"

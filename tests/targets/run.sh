@@ -66,6 +66,10 @@ run clock_slow env ODB="$final" CORNER=slow LIB_FILES="$slow_libs" SPEF="$slow_s
   openroad -no_init -threads 2 -exit "$here/clock_report.tcl"
 run clock_fast env ODB="$final" CORNER=fast LIB_FILES="$fast_libs" SPEF="$fast_spef" OUT="$out" \
   openroad -no_init -threads 2 -exit "$here/clock_report.tcl"
+run clock_groups_slow env ODB="$final" CORNER=slow LIB_FILES="$slow_libs" SPEF="$slow_spef" OUT="$out" \
+  openroad -no_init -threads 2 -exit "$here/clock_groups.tcl"
+run clock_groups_fast env ODB="$final" CORNER=fast LIB_FILES="$fast_libs" SPEF="$fast_spef" OUT="$out" \
+  openroad -no_init -threads 2 -exit "$here/clock_groups.tcl"
 run read_slack env ODB="$final" CORNER=slow LIB_FILES="$slow_libs" SPEF="$slow_spef" \
   openroad -no_init -threads 2 -exit "$here/read_slack.tcl"
 
