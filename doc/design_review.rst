@@ -8,7 +8,7 @@ second. Rows F1 to F12 were found while the specification was written, by
 working pin counts, areas, budgets and hazards through it. Rows A1 to A13
 are the changes to the architecture made since, each for a failing case of
 a placed run, a timing estimate or the bench, and they were reviewed in the
-same way. Row M1 is the finding of the protocol models. Rows W1 to W7 are
+same way. Row M1 is the finding of the protocol models. Rows W1 to W14 are
 weaknesses found by reasoning and by the checks. The fixes are in the
 specification and the interface specification, except where a row says
 otherwise.
@@ -674,6 +674,23 @@ Weaknesses
        and SDC first. Not yet run.
      - R12: made, routing and drc open
 
+   * - W14
+     - high
+     - A sample or coordinate operation waits in DC while all 32 tags are
+       busy. The tag fields were written ahead of take at the free-tag
+       index, which reads 0 when no tag is free, so the waiting operation
+       overwrote tag 0's destination, quad and mask while tag 0's texel was
+       owed. The texel went to the waiting operation's register, and a
+       reader of tag 0's destination no longer waited. No run reached the
+       stall. The case added to the tags run failed on the RTL before the
+       fix, since its reader of tag 0's destination read the old value.
+     - The fill of a tag is suppressed while the tag is busy, as for the
+       in-flight entries (W2). It adds one AND term from a flop to each
+       tag's write enable.
+     - ``+test=tags`` now also holds every tag, then a waiting sample and
+       a waiting coordinate operation, each in DC for 36 cycles: passed.
+       Failed before the fix.
+
 Runs
 ----
 
@@ -702,7 +719,7 @@ Runs
      - R3, R5, S4, F12, A6, A9
      - passed, 283.4 requests per kilocycle
    * - ``+test=tags``
-     - F2, A12
+     - F2, A12, W14
      - passed
    * - ``+test=hazards``
      - R1, R9, S4, A4, A5, A7
@@ -720,9 +737,10 @@ Runs
      - S2, F1, F2, A5, A12
      - passed
    * - coverage and mutants
-     - W2, W3, W9
-     - passed: lines and branches 100%, mutants 28 of 30 (survivors 21 and
-       27, in-flight entry 11), control mutants 20 of 20
+     - W2, W3, W9, W14
+     - passed: lines and branches 100%, mutants 29 of 30 (survivor 29, the
+       read enable of a bank 3 macro left on in a cycle that writes bank 3),
+       control mutants 19 of 20 (survivor 111, W2)
    * - protocol models
      - R1, S1, M1
      - passed

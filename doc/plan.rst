@@ -328,7 +328,10 @@ Coordinate operations
    and is never written to a register or forwarded to a source.
 
 Texture samples and dependent reads
-   A texture sample takes a free tag in DC and stalls when none is free. The
+   A texture sample takes a free tag in DC and stalls when none is free.
+   The tag's fields are written while the candidate waits in DC, and that
+   write is suppressed for a busy tag, because with all 32 tags busy the
+   free-tag index reads 0 and tag 0's texel is still owed. The
    path of a sample is fixed in DC. A sample whose source 0 is read and
    waits for nothing reads it on lane 3 from the issue register and waits
    there until that read is granted. Every other sample takes a collector:

@@ -949,6 +949,30 @@ def case_tags():
         release = stream.alu(0, [1, 2], 31, 0xF, no_gap=True)
         for line in held:
             stream.lines[line].ret = (release, ACCEPT, 4)
+
+    # every tag held by a sample, then a sample or a coordinate operation waits in decode while tag 0's texel is
+    # owed. Tag 0's sample and the waiting operation differ in quad, destination and mask, so a waiting operation
+    # that wrote its fields into tag 0 would send tag 0's texel to its own destination
+    for sweep, waiting_kind in enumerate(("sample", "coord")):
+        held = []
+        for step in range(TEX_TAGS):
+            index = step // 2
+            held.append(stream.tex(readers[(step + sweep) % 2], 16 + index, index, 0xF, no_gap=True,
+                                   barrier=step == 0, gap=4, parts=[0x3, 0xC] if step == 0 else []))
+        if waiting_kind == "sample":
+            waiting_dest = 5
+            waiting = stream.tex(5, 20, waiting_dest, 0x6, no_gap=True)
+        else:
+            waiting_dest = 6
+            waiting = stream.alu(5, [17, 18, 19], waiting_dest, 0x9, coord=1, no_gap=True)
+        stream.alu(readers[sweep], [0, 16], 28, 0xF, no_gap=True)
+        stream.alu(5, [waiting_dest, 21], 22, 0xF, no_gap=True)
+        for line in held:
+            stream.lines[line].ret = (held[-1], TEXREQ, 30)
+        stream.lines[waiting].ret = (waiting, TEXREQ, 4)
+        for quad in readers:
+            for first in range(0, 16, 3):
+                stream.alu(quad, [first, first + 1, first + 2], 24 + first // 3, 0xF, no_gap=True)
     stream.readout(barrier=True)
     parameters = {"alu_latency": 3, "tex_delay_min": 1, "tex_delay_max": 4, "max_cycles": 6000}
     return stream, parameters

@@ -232,9 +232,10 @@ module qs_scoreboard #(
     end
   end
 
+  // a candidate held in decode while every tag is busy sees free_tag 0, and tag 0 keeps its fields
   always_ff @(posedge clk) begin
     for (int t = 0; t < 32; t++) begin
-      if (tag_fill & (free_tag == t[4:0])) begin
+      if (tag_fill & ~tag_busy[t] & (free_tag == t[4:0])) begin
         tag_has_dest[t] <= dc_has_dest;
         tag_quad[t] <= dc_quad;
         tag_idx[t] <= dc_dest;
