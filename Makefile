@@ -66,10 +66,12 @@ picture:
 # full sign-off: a clean rebuild to GDS with the ECO stage, every check of the signoff command in both modes and at
 # every corner, and the project's own scripts on the final database and netlist
 FINAL_NETLIST := $(RESULTS)/6_final.v
+# The thread count is fixed, since the placer and router give the same result only at the same count.
+SIGNOFF_CORES := 14
 signoff:
 	rm -rf $(FLOW_WORK) build/signoff/full build/signoff/own
-	$(MAKE) -f flow/flow.mk flow-all
-	$(MAKE) signoff-checks
+	$(MAKE) -f flow/flow.mk FLOW_CORES=$(SIGNOFF_CORES) flow-all
+	$(MAKE) signoff-checks JOBS=10
 
 # the checks alone, on the databases in build/flow; each runs, and the target fails if any failed
 signoff-checks:

@@ -139,6 +139,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
 
 # timing repair
 # Setup first, then hold. The platform bars every *xp* cell, the HB delay cells among them, so hold repair would
