@@ -505,14 +505,20 @@ Weaknesses
      - covered by
    * - W1
      - high
-     - Throughput margin. The workload at C = 2 gives 499.0 to 520.6
-       operations a kilocycle over seeds 1 to 9, the sign-off seed 520.6.
-       Seed 3 falls below 500. Reads lose to writes about a fifth of the
-       time, so a collector's turn is about 3.8 cycles.
-     - None yet. C = 3 gives 531 to 542 over four seeds at about 5,400
-       more cells, further from 50,000. C = 2 is kept.
-     - ``+test=workload``: passed at the sign-off seed. Seeds 1 to 9 made,
-       seed 3 below the rate.
+     - Throughput margin. On the RTL of a1db0f4 the workload at C = 2 gives
+       495.9 / 505.8 / 520.6 operations a kilocycle (least, median,
+       greatest) over bench seeds 1 to 20, and 520.6 at the sign-off seed.
+       Seeds 3 (499.0) and 19 (495.9) fall below 500, and five seeds give
+       243.8 to 248.4 texture returns. The seed changes only each texture
+       round trip (8 to 40 cycles). A return wins its bank, so the reads it
+       meets retry, and the spread follows how returns fall against the
+       collectors' reads. With the round trip fixed at 24 cycles every seed
+       gives 506.3.
+     - None. C = 3 gives 531.0 / 540.5 / 547.9 over seeds 1 to 9 at 6,198
+       more cells. C = 2 is kept and the sign-off figure stays the
+       sign-off seed's.
+     - ``+test=workload``: passed at the sign-off seed. Seeds 1 to 20 made
+       with ``tests/sizing/workload.sh``, seeds 3 and 19 below the rate.
    * - W2
      - low
      - At most 1 + C + 6 of the 12 in-flight entries are busy, so entries
@@ -583,14 +589,17 @@ Weaknesses
 
    * - W8
      - medium
-     - The requirements ask for about 50,000 standard cells as placed. The
-       design has 16,995 flops, most of them in 512-bit registers, and
-       synthesis gives 67,720 cells at COLLECTORS = 2 (62,425 before the
-       skid register of A17). Placement, the tree and hold repair add more.
-     - None. The registers are those of the pipeline in the plan, and the
-       skid register buys the timing of ``alu_opd_ready``. The cell count
-       stands in the README against the target.
-     - synthesis of R11: made
+     - The requirements ask for about 50,000 standard cells as placed.
+       Synthesis of a1db0f4 gives 64,656 standard cells at COLLECTORS = 2,
+       59,574 at 1 and 70,854 at 3 (67,704 at 2 in R12). The design has
+       16,907 flops at 2, most of them in 512-bit registers. R12 grew to
+       88,831 logic cells by routing, so about 85,000 are expected.
+     - None. The registers are those of the pipeline in the plan, the skid
+       register of A17 buys the timing of ``alu_opd_ready``, and C = 1, the
+       only smaller count, cannot reach the rate. The corrected
+       estimate stands in the plan and the cell count in the README
+       against the target.
+     - synthesis at COLLECTORS = 1, 2 and 3 of a1db0f4: made
 
    * - W9
      - medium

@@ -533,35 +533,63 @@ cycles and C collectors issue at most C/3 operations a cycle. Writes
 outrank reads and take about a fifth of the cycles of each bank, so
 operations lose reads and retry them, and retries of older collectors take
 lanes and banks from the operation being allocated. The workload at C = 2
-gives 520.6 operations a kilocycle, a mean turn of about 3.8 cycles.
+gives 520.6 operations a kilocycle at the sign-off seed, a mean turn of
+about 3.8 cycles.
+
+The collector count was set by flat synthesis and the workload at each
+count on the same RTL. Operations are given as least, median and greatest
+over the bench seeds (``+verilator+seed+N``), texture figures as ranges.
 
 .. list-table::
    :header-rows: 1
 
-   * - run, C = 2
+   * - C
+     - standard cells
+     - flops
+     - seeds
      - operations
      - texture requests
      - texture returns
-   * - ``+test=workload``, sign-off seed
-     - 520.6
-     - 262.5
-     - 256.0
-   * - ``+test=workload``, seeds 1 to 9
-     - 499.0 to 520.6
+   * - 1
+     - 59,574
+     - 15,198
+     - 1 to 9
+     - 316.2 / 317.9 / 319.1
+     - 158.1 to 159.8
+     - 155.5 to 160.9
+   * - 2
+     - 64,656
+     - 16,907
+     - 1 to 20
+     - 495.9 / 505.8 / 520.6
      - 249.5 to 262.5
-     - 248.4 to 256.9
-   * - ``+test=coord``, sign-off seed
-     - 566.8
-     - 283.4
-     -
+     - 243.8 to 258.5
+   * - 3
+     - 70,854
+     - 18,622
+     - 1 to 9
+     - 531.0 / 540.5 / 547.9
+     - 265.5 to 274.4
+     - 258.8 to 274.0
 
-All figures are per kilocycle against 500, 250 and 250. The margin at C = 2
-is within the spread from seed to seed, and seed 3 gives 499.0. This is a
-known weakness of the sizing. At C = 3 the same workload gives 531 to 542
-operations a kilocycle over four seeds, at about 5,400 more cells. C = 2 is
-kept, because it is the count nearest 50,000 cells and the sign-off seed
-meets the rate. C = 1 cannot reach the rate, since one collector issues
-at most one operation every three cycles.
+All figures are per kilocycle against 500, 250 and 250. At the sign-off
+seed the workload gives 520.6 operations, 262.5 requests and 256.0
+returns, and ``+test=coord`` gives 566.8 operations and 283.4 requests.
+
+C = 1 cannot reach the rate, since one collector issues at most one
+operation every three cycles. C = 3 meets every rate at every seed tried,
+at 6,198 more cells than C = 2. C = 2 is kept, because it meets the rate
+at the sign-off seed and at 18 of 20 seeds with the fewest cells. Its
+margin is small. Seeds 3 and 19 give 499.0 and 495.9 operations, and five
+seeds give fewer than 250 returns. The seed changes only the texture round
+trip of each request (8 to 40 cycles), and a return wins its bank, so the
+spread comes from how returns fall against the collectors' reads. With a
+fixed round trip every seed gives the same figure.
+
+The block's size at C = 2 is 64,656 standard cells after synthesis, not
+the 50,000 first estimated. The routed block will hold about 85,000 logic
+cells, an estimate scaled from R12's growth through repair, the clock tree
+and hold buffers (67,704 to 88,831), with 10,422 taps and end caps besides.
 
 In-flight bound
 ~~~~~~~~~~~~~~~
@@ -1317,8 +1345,22 @@ Flops and clock gates are counted per unit.
      - 15,369
      - 100
      -
+   * - R12, synthesis
+     - 67,720
+     - 16,995
+     - 432
+     - 9,711.8 um2
+   * - a1db0f4, synthesis
+     - 64,672
+     - 16,907
+     - 432
+     - 9,484.9 um2
 
-R01 predates the texture write register (about 530 flops and 4 gates). In
+The rows of R12 and a1db0f4 count the 16 macros among the cells, and their
+cell area is that of the standard cells. The a1db0f4 row is the RTL with
+the three-entry texture request queue and the in-flight table of 1 + C + 6
+entries. R01 predates the texture write register (about 530 flops and 4
+gates). In
 R03 the cells are 59.7% RVT, 28.0% LVT and 12.3% SLVT after synthesis, and
 6.6% SLVT after placement, against a limit of 28%.
 
