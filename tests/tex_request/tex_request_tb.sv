@@ -1,0 +1,534 @@
+`timescale 1ns/1ps
+
+module tex_request_tb;
+
+  logic clk = 1'b0;
+  always #5 clk = ~clk;
+
+  // reset as the top level derives it
+  logic rst_n = 1'b0;
+  logic rst_q;
+  logic reset_n;
+  logic port_enable;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  assign reset_n = rst_q;
+  assign port_enable = rst_n & rst_q;
+
+  logic          tex_req_valid;
+  logic          tex_req_ready = 1'b0;
+  logic [511:0]  tex_req_data;
+  logic [4:0]    tex_req_tag;
+  logic          lane_valid = 1'b0;
+  logic [4:0]    lane_tag = '0;
+  logic [511:0]  lane_data = '0;
+  logic          disp_valid = 1'b0;
+  logic [4:0]    disp_tag = '0;
+  logic [511:0]  disp_data = '0;
+  logic          coord_valid = 1'b0;
+  logic [4:0]    coord_tag = '0;
+  logic [511:0]  coord_data = '0;
+  logic          reserve_lane = 1'b0;
+  logic          reserve_alu = 1'b0;
+  logic          room_any;
+  logic          room_two;
+
+  qs_tex_request dut (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .port_enable   (port_enable),
+    .port_reset_n  (rst_n),
+    .scan_en       (1'b0),
+    .tex_req_valid (tex_req_valid),
+    .tex_req_ready (tex_req_ready),
+    .tex_req_data  (tex_req_data),
+    .tex_req_tag   (tex_req_tag),
+    .lane_valid    (lane_valid),
+    .lane_tag      (lane_tag),
+    .lane_data     (lane_data),
+    .disp_valid    (disp_valid),
+    .disp_tag      (disp_tag),
+    .disp_data     (disp_data),
+    .coord_valid   (coord_valid),
+    .coord_tag     (coord_tag),
+    .coord_data    (coord_data),
+    .reserve_lane  (reserve_lane),
+    .reserve_alu   (reserve_alu),
+    .room_any      (room_any),
+    .room_two      (room_two)
+  );
+
+  // requests of the next cycle, set by the test before each step
+  logic  next_rst_n;
+  logic  next_ready;
+  logic  next_reserve_lane;
+  logic  next_reserve_alu;
+  logic  next_lane;
+  logic  next_disp;
+  logic  next_coord;
+
+  // reference model
+  localparam int IDS = 131072;
+  logic          expected [IDS];
+  logic [4:0]    expected_tag [IDS];
+  int            outstanding;
+  int            occupancy;
+  int            reserved;
+  int            write_id;
+  int            errors;
+  int            transfers;
+  int            cycle;
+  logic          last_valid;
+  logic          last_ready;
+  logic          last_normal;
+  logic [511:0]  last_data;
+  logic [4:0]    last_tag;
+  string         test;
+  logic          auto;
+  int            auto_ready;
+  int            auto_write;
+  int            auto_reserve = 65;
+  logic          claim;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("FAIL %s cycle %0d: %s", test, cycle, message);
+    end
+  endfunction
+
+  // data follows from the request number, so that only the tag is stored
+  function automatic logic [511:0] new_data(int id);
+    logic [511:0] value;
+    logic [31:0] word;
+    word = id;
+    for (int w = 1; w < 16; w++) begin
+      word = word * 32'd1103515245 + 32'd12345 + w;
+      value[32*w +: 32] = word ^ (word >> 13);
+    end
+    value[31:0] = id;
+    return value;
+  endfunction
+
+  function automatic void expect_request(logic [511:0] data, logic [4:0] tag);
+    expected[data[31:0] % IDS] = 1'b1;
+    expected_tag[data[31:0] % IDS] = tag;
+    outstanding++;
+  endfunction
+
+  function automatic void clear_model();
+    for (int i = 0; i < IDS; i++) begin
+      expected[i] = 1'b0;
+    end
+    outstanding = 0;
+    occupancy = 0;
+    reserved = 0;
+  endfunction
+
+  // a request is written only against a place reserved in an earlier cycle, and a reservation only with room
+  function automatic void legal_inputs();
+    int writes;
+    writes = next_lane + next_disp + next_coord;
+    if (next_lane && next_disp) begin
+      $fatal(1, "bench: lane and dispatch write port a together");
+    end
+    if (rst_q === 1'b1 && writes > reserved) begin
+      $fatal(1, "bench: %0d writes against %0d reserved places in cycle %0d", writes, reserved, cycle);
+    end
+    if (next_reserve_alu && !room_any) begin
+      $fatal(1, "bench: reservation without room in cycle %0d", cycle);
+    end
+    if (next_reserve_lane && !(room_two || (room_any && !next_reserve_alu))) begin
+      $fatal(1, "bench: lane reservation without room in cycle %0d", cycle);
+    end
+  endfunction
+
+  // one cycle: drive after the edge, check before the next
+  task automatic step();
+    int id;
+    logic transfer;
+    logic normal;
+
+    @(posedge clk);
+    #1;
+    cycle++;
+
+    // random reservations and writes on the room of this cycle
+    if (auto) begin
+      next_ready = $urandom_range(99) < auto_ready;
+      claim = $urandom_range(1);
+      next_reserve_alu = claim && room_any && $urandom_range(99) < auto_reserve;
+      next_reserve_lane = $urandom_range(99) < auto_reserve && (room_two || (room_any && !claim));
+      if (reserved > 0 && $urandom_range(99) < auto_write) begin
+        if ($urandom_range(1)) begin
+          next_lane = 1'b1;
+        end else begin
+          next_disp = 1'b1;
+        end
+      end
+      if (reserved > next_lane + next_disp && $urandom_range(99) < auto_write) begin
+        next_coord = 1'b1;
+      end
+    end
+    legal_inputs();
+    rst_n = next_rst_n;
+    tex_req_ready = next_ready;
+    reserve_lane = next_reserve_lane;
+    reserve_alu = next_reserve_alu;
+    lane_valid = next_lane;
+    disp_valid = next_disp;
+    coord_valid = next_coord;
+    if (next_lane) begin
+      lane_data = new_data(write_id);
+      lane_tag = $urandom;
+      write_id++;
+    end
+    if (next_disp) begin
+      disp_data = new_data(write_id);
+      disp_tag = $urandom;
+      write_id++;
+    end
+    if (next_coord) begin
+      coord_data = new_data(write_id);
+      coord_tag = $urandom;
+      write_id++;
+    end
+
+    @(negedge clk);
+    normal = rst_n && rst_q;
+
+    // port held off while rst_n is low or was low at the edge before
+    if (!normal && tex_req_valid !== 1'b0) begin
+      fail("tex_req_valid high in a reset cycle");
+    end
+
+    // a queued request is presented
+    if (normal && tex_req_valid !== (occupancy > 0)) begin
+      fail($sformatf("tex_req_valid %b with %0d requests queued", tex_req_valid, occupancy));
+    end
+
+    // held request unchanged until the transfer
+    if (last_valid && !last_ready && last_normal && normal) begin
+      if (tex_req_valid !== 1'b1) begin
+        fail("tex_req_valid fell before the transfer");
+      end else if (tex_req_data !== last_data || tex_req_tag !== last_tag) begin
+        fail($sformatf("request changed while held: id %0d to %0d", last_data[31:0], tex_req_data[31:0]));
+      end
+    end
+
+    // places in use or reserved
+    if (rst_q && (room_any !== (occupancy + reserved != 3) || room_two !== (occupancy + reserved <= 1))) begin
+      fail($sformatf("room_any %b room_two %b with %0d queued and %0d reserved", room_any, room_two, occupancy,
+                     reserved));
+    end
+    if (occupancy + reserved > 3) begin
+      fail("more than three places in use");
+    end
+
+    // transfer at the coming edge
+    transfer = normal && tex_req_valid === 1'b1 && tex_req_ready;
+    if (transfer) begin
+      id = tex_req_data[31:0];
+      if (^tex_req_data === 1'bx || ^tex_req_tag === 1'bx) begin
+        fail("unknown request data or tag");
+      end else if (id <= 0 || id >= write_id || expected[id % IDS] !== 1'b1) begin
+        fail($sformatf("request %0d delivered but not queued, or delivered twice", id));
+      end else if (new_data(id) !== tex_req_data || expected_tag[id % IDS] !== tex_req_tag) begin
+        fail($sformatf("request %0d delivered with wrong data or tag", id));
+      end else begin
+        expected[id % IDS] = 1'b0;
+        outstanding--;
+      end
+      transfers++;
+    end
+
+    last_valid = tex_req_valid;
+    last_ready = tex_req_ready;
+    last_normal = normal;
+    last_data = tex_req_data;
+    last_tag = tex_req_tag;
+
+    // model update at the coming edge
+    if (!rst_q) begin
+      clear_model();
+    end else begin
+      occupancy = occupancy - transfer + lane_valid + disp_valid + coord_valid;
+      reserved = reserved - (lane_valid + disp_valid + coord_valid) + reserve_lane + reserve_alu;
+      if (lane_valid) begin
+        expect_request(lane_data, lane_tag);
+      end
+      if (disp_valid) begin
+        expect_request(disp_data, disp_tag);
+      end
+      if (coord_valid) begin
+        expect_request(coord_data, coord_tag);
+      end
+    end
+
+    next_reserve_lane = 1'b0;
+    next_reserve_alu = 1'b0;
+    next_lane = 1'b0;
+    next_disp = 1'b0;
+    next_coord = 1'b0;
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) begin
+      step();
+    end
+  endtask
+
+  task automatic reset(int cycles);
+    next_rst_n = 1'b0;
+    next_ready = 1'b0;
+    idle(cycles);
+    next_rst_n = 1'b1;
+    idle(2);
+  endtask
+
+  // ready high until the queue is empty, then every request must be out
+  task automatic drain();
+    next_ready = 1'b1;
+    idle(8);
+    if (outstanding != 0) begin
+      fail($sformatf("%0d requests never delivered", outstanding));
+    end
+    clear_model();
+  endtask
+
+  // n requests queued with ready low, through lane reservations
+  task automatic fill(int n);
+    next_ready = 1'b0;
+    repeat (n) begin
+      next_reserve_alu = 1'b1;
+      step();
+      next_coord = 1'b1;
+      step();
+    end
+  endtask
+
+  // random traffic within the reservation rule
+  task automatic random_traffic(int cycles, int ready_percent, int write_percent, int reset_permille);
+    int saved_reserve;
+    auto_ready = ready_percent;
+    auto_write = write_percent;
+    auto = 1'b1;
+    repeat (cycles) begin
+      if ($urandom_range(999) < reset_permille) begin
+        next_rst_n = 1'b0;
+        repeat ($urandom_range(1, 3)) begin
+          step();
+        end
+        next_rst_n = 1'b1;
+      end else begin
+        step();
+      end
+    end
+
+    // remaining reservations written
+    saved_reserve = auto_reserve;
+    auto_reserve = 0;
+    auto_write = 100;
+    while (reserved > 0) begin
+      step();
+    end
+    auto = 1'b0;
+    auto_reserve = saved_reserve;
+    drain();
+  endtask
+
+  initial begin
+    int seed;
+    int count;
+    errors = 0;
+    transfers = 0;
+    cycle = 0;
+    write_id = 1;
+    last_valid = 1'b0;
+    last_ready = 1'b0;
+    last_normal = 1'b0;
+    next_rst_n = 1'b0;
+    next_ready = 1'b0;
+    next_reserve_lane = 1'b0;
+    next_reserve_alu = 1'b0;
+    next_lane = 1'b0;
+    next_disp = 1'b0;
+    next_coord = 1'b0;
+    clear_model();
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "random";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    reset(3);
+
+    if (test == "full_empty") begin
+      // full queue held, then emptied
+      fill(3);
+      if (room_any !== 1'b0 || room_two !== 1'b0) begin
+        fail("room reported with three requests queued");
+      end
+      idle(6);
+      next_ready = 1'b1;
+      idle(3);
+      next_ready = 1'b0;
+      idle(2);
+      if (tex_req_valid !== 1'b0 || room_two !== 1'b1) begin
+        fail("queue not empty after three transfers");
+      end
+      fill(3);
+      drain();
+    end else if (test == "back_to_back") begin
+      // ready held high with a write every cycle, one and two ports
+      next_ready = 1'b1;
+      next_reserve_alu = 1'b1;
+      step();
+      repeat (40) begin
+        next_reserve_alu = 1'b1;
+        next_coord = 1'b1;
+        step();
+      end
+      next_lane = 1'b1;
+      step();
+
+      // as many reservations and writes as the room allows, ready always high
+      auto_reserve = 100;
+      random_traffic(400, 100, 100, 0);
+      auto_reserve = 65;
+    end else if (test == "last_transfer") begin
+      // a write in the cycle of the last transfer, and into a queue whose head leaves
+      fill(1);
+      next_reserve_alu = 1'b1;
+      step();
+      next_ready = 1'b1;
+      next_coord = 1'b1;
+      step();
+      next_ready = 1'b0;
+      idle(2);
+      drain();
+
+      // one queued, two reserved, both written while the head leaves
+      fill(1);
+      next_reserve_alu = 1'b1;
+      next_reserve_lane = 1'b1;
+      step();
+      next_ready = 1'b1;
+      next_lane = 1'b1;
+      next_coord = 1'b1;
+      step();
+      next_ready = 1'b0;
+      idle(3);
+      drain();
+
+      // two queued, one free, the place freed by a pop reserved at once and both written together
+      fill(2);
+      next_reserve_alu = 1'b1;
+      step();
+      next_ready = 1'b1;
+      step();
+      next_ready = 1'b0;
+      next_reserve_lane = 1'b1;
+      step();
+      next_lane = 1'b1;
+      next_coord = 1'b1;
+      step();
+      idle(2);
+      next_ready = 1'b1;
+      idle(1);
+      next_ready = 1'b0;
+      idle(2);
+      drain();
+    end else if (test == "ready_toggle") begin
+      // ready toggling every cycle and at random with a full queue
+      fill(3);
+      repeat (12) begin
+        next_ready = ~next_ready;
+        step();
+      end
+      drain();
+      random_traffic(2000, 50, 80, 0);
+    end else if (test == "reset") begin
+      // rst_n low with the request held, with it taken, for one and several cycles
+      for (int length = 1; length <= 3; length++) begin
+        for (int ready = 0; ready < 2; ready++) begin
+          fill(2);
+          next_ready = ready;
+          next_rst_n = 1'b0;
+          idle(length);
+          next_rst_n = 1'b1;
+          next_ready = 1'b1;
+          idle(4);
+          if (outstanding != 0) begin
+            fail("model kept requests over a reset");
+          end
+          if (room_two !== 1'b1 || tex_req_valid !== 1'b0) begin
+            fail("queue not empty after reset");
+          end
+        end
+      end
+      fill(1);
+      drain();
+    end else if (test == "after_reset") begin
+      // writes in the reset cycles are dropped, a write in the first cycle after reset is sent
+      for (int ready = 0; ready < 2; ready++) begin
+        fill(1);
+        next_reserve_alu = 1'b1;
+        next_reserve_lane = 1'b1;
+        step();
+        next_ready = ready;
+        next_rst_n = 1'b0;
+        next_coord = 1'b1;
+        step();
+        next_rst_n = 1'b1;
+        next_lane = 1'b1;
+        step();
+        next_reserve_alu = 1'b1;
+        step();
+        next_coord = 1'b1;
+        step();
+        next_ready = 1'b1;
+        idle(3);
+        if (transfers == 0 || outstanding != 0) begin
+          fail("request of the first cycle after reset not sent");
+        end
+      end
+
+      // a reservation in the first cycle after reset and a write at once
+      next_rst_n = 1'b0;
+      step();
+      next_rst_n = 1'b1;
+      step();
+      next_reserve_alu = 1'b1;
+      next_reserve_lane = 1'b1;
+      next_ready = 1'b1;
+      step();
+      next_lane = 1'b1;
+      next_coord = 1'b1;
+      step();
+      drain();
+    end else if (test == "random") begin
+      random_traffic(20000, 60, 70, 0);
+      random_traffic(20000, 90, 95, 0);
+      random_traffic(20000, 20, 95, 0);
+      random_traffic(20000, 70, 80, 3);
+    end else begin
+      $fatal(1, "unknown test %s", test);
+    end
+
+    count = transfers;
+    if (count == 0) begin
+      fail("no transfer at all");
+    end
+    if (errors == 0) begin
+      $display("PASS %s: %0d transfers in %0d cycles", test, transfers, cycle);
+    end else begin
+      $display("FAIL %s: %0d errors, %0d transfers in %0d cycles", test, errors, transfers, cycle);
+    end
+    $finish;
+  end
+
+endmodule
