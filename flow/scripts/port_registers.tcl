@@ -14,11 +14,15 @@ proc port_register_is_flop {inst} {
   return [expr {[$master isSequential] && ![string match ICG* [$master getName]] && [$master getType] ne "BLOCK"}]
 }
 
-# registers reached from a port, forwards from an input and backwards from an output
+# registers reached from a port, forwards from an input and backwards from an output, and the cells between
+# that serve the port alone: all of whose inputs come from the port or from such cells (an input), or all of whose
+# loads are the port or such cells (an output)
 proc port_register_search {bterm depth} {
   set found {}
   set visited [dict create]
-  set nets [list [$bterm getNet]]
+  set own [dict create]
+  set port_net [$bterm getNet]
+  set nets [list $port_net]
   set forward [expr {[$bterm getIoType] eq "INPUT"}]
   for {set level 0} {$level < $depth && [llength $nets] > 0} {incr level} {
     set next {}
@@ -33,13 +37,25 @@ proc port_register_search {bterm depth} {
           continue
         }
         if {[[$inst getMaster] getType] eq "BLOCK" || [[$inst getMaster] isSequential]} continue
+        set alone 1
         foreach other [$inst getITerms] {
-          if {$forward == [$other isOutputSignal] && [$other getNet] ne "NULL"} {
-            set other_net [$other getNet]
-            if {[$other_net getSigType] eq "SIGNAL"} {
-              lappend next $other_net
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} continue
+          if {$forward == [$other isOutputSignal]} {
+            lappend next $other_net
+          } elseif {$other_net ne $port_net} {
+            foreach pin [$other_net getITerms] {
+              if {$forward == [$pin isOutputSignal] || (!$forward && [$pin isInputSignal])} {
+                if {[$pin getInst] ne $inst && ![dict exists $own [[$pin getInst] getId]]} {
+                  set alone 0
+                }
+              }
             }
           }
+        }
+        if {$alone} {
+          dict set own [$inst getId] 1
+          lappend found $inst
         }
       }
     }
