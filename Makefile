@@ -87,16 +87,70 @@ signoff-checks:
 feed-points:
 	openroad -python -no_splash -exit flow/scripts/feed_points.py $(RESULTS)/2_floorplan.odb 2>/dev/null | grep -v '^\[WARNING'
 
-# hand-off views of the final database: LEF, netlist and SDC with the typical corner, Liberty and SPEF at each
-# corner, one corner a session, and the GDS
+# hand-off views of a run's results folder, VIEWS_RESULTS=path: GDS, abstract LEF and netlist, and at each corner
+# the SPEF, the Liberty model and the SDC of each mode, every timing view in a session of its own
+ifdef VIEWS_DB
+VIEWS_RESULTS ?= $(patsubst %/,%,$(dir $(VIEWS_DB)))
+endif
+VIEWS_RESULTS ?= $(RESULTS)
+VIEWS_DB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS := build/views
-VIEWS_DB ?= $(RESULTS)/6_final.odb
+VIEW_DESIGN := quickstep_rf
 VIEW_CORNERS := slow typical fast
-.PHONY: views $(VIEW_CORNERS:%=views-%)
-views: $(VIEW_CORNERS:%=views-%)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/quickstep_rf.gds
+VIEW_MODES := func shift
+VIEW_BASE := $(VIEWS)/$(VIEW_DESIGN)
+VIEW_SESSION = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 1 -exit
+VIEW_FILES := $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_CORNERS:%=$(VIEW_BASE)_%.spef) \
+  $(VIEW_CORNERS:%=$(VIEW_BASE)_%.lib) $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_BASE)_$(mode)_%.sdc))
 
-$(VIEW_CORNERS:%=views-%): views-%:
+.PHONY: views views-check
+views: $(VIEW_FILES)
+
+$(VIEW_BASE).gds: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
-	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -threads 1 -exit flow/scripts/views.tcl > $(VIEWS)/$*.log 2>&1
+	cp $< $@
+
+$(VIEW_BASE).lef $(VIEW_BASE).v &: $(VIEWS_DB) flow/scripts/views.tcl flow/scripts/views_abstract.tcl
+	mkdir -p $(VIEWS)/session
+	VIEWS_CORNER=typical $(VIEW_SESSION) flow/scripts/views_abstract.tcl > $(VIEWS)/session/abstract.log 2>&1
+
+$(VIEW_BASE)_%.spef: $(VIEWS_DB) flow/scripts/views.tcl flow/scripts/views_spef.tcl
+	mkdir -p $(VIEWS)/session
+	VIEWS_CORNER=$* $(VIEW_SESSION) flow/scripts/views_spef.tcl > $(VIEWS)/session/spef_$*.log 2>&1
+
+define view_sdc
+$(VIEW_BASE)_$(1)_%.sdc: $(VIEW_BASE)_%.spef constraints/$(1).sdc flow/scripts/views_sdc.tcl
+	VIEWS_CORNER=$$* VIEWS_MODE=$(1) VIEWS_SDC=constraints/$(1).sdc $(VIEW_SESSION) flow/scripts/views_sdc.tcl \
+	  > $(VIEWS)/session/sdc_$(1)_$$*.log 2>&1
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
+
+$(VIEW_BASE)_%.lib: $(VIEW_BASE)_func_%.sdc $(VIEW_BASE)_%.spef flow/scripts/views_liberty.tcl
+	VIEWS_CORNER=$* $(VIEW_SESSION) flow/scripts/views_liberty.tcl > $(VIEWS)/session/liberty_$*.log 2>&1
+
+# read-back of the views by the installed tools; any error fails the target
+VIEW_CHECK = VIEWS_DIR=$(VIEWS) VIEWS_DESIGN=$(VIEW_DESIGN) FLOW_HOME=$(FLOW_HOME)
+VIEW_CHECKS := $(VIEWS)/check/abstract.log $(VIEWS)/check/gds.log \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/check/sdc_$(mode)_%.log))
+views-check: $(VIEW_CHECKS)
+	grep -h '^views-check' $(VIEW_CHECKS) | grep -v 'layer [0-9]'
+
+$(VIEWS)/check/abstract.log: $(VIEW_BASE).lef $(VIEW_CORNERS:%=$(VIEW_BASE)_%.lib) flow/scripts/views_check.tcl
+	mkdir -p $(VIEWS)/check
+	$(VIEW_CHECK) openroad -no_init -threads 1 -exit flow/scripts/views_check.tcl > $@.part 2>&1 || (tail -n 5 $@.part; exit 1)
+	mv $@.part $@
+
+$(VIEWS)/check/gds.log: $(VIEW_BASE).gds $(VIEW_BASE).lef flow/scripts/views_check_gds.py
+	mkdir -p $(VIEWS)/check
+	$(PYTHON_EXE) flow/scripts/views_check_gds.py $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_DESIGN) > $@.part 2>&1 \
+	  || (tail -n 5 $@.part; exit 1)
+	mv $@.part $@
+
+define view_check_sdc
+$(VIEWS)/check/sdc_$(1)_%.log: $(VIEW_BASE)_$(1)_%.sdc $(VIEW_BASE).v $(VIEW_BASE)_%.spef flow/scripts/views_check_sdc.tcl
+	mkdir -p $(VIEWS)/check
+	VIEWS_CORNER=$$* VIEWS_MODE=$(1) $(VIEW_CHECK) sta -no_init -no_splash -threads 1 -exit flow/scripts/views_check_sdc.tcl \
+	  > $$@.part 2>&1 || (tail -n 5 $$@.part; exit 1)
+	mv $$@.part $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_check_sdc,$(mode))))

@@ -1,0 +1,41 @@
+source [file dirname [info script]]/views.tcl
+set design $::env(VIEWS_DESIGN)
+set mode $::env(VIEWS_MODE)
+
+read_verilog $views/$design.v
+link_design $design
+
+# Patterns that match nothing come out as warnings while the SDC is read.
+sta::redirect_string_begin
+read_sdc $views/${design}_${mode}_$corner.sdc
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+set unmatched [regexp -all -line {^Warning.* not found} $messages]
+read_spef $views/${design}_$corner.spef
+
+proc worst {args} {
+  set paths [find_timing_paths {*}$args]
+  if {![llength $paths]} {
+    return none
+  }
+  format %.1f [get_property [lindex $paths 0] slack]
+}
+
+puts "views-check: $mode at $corner"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach side {max min} {
+  puts "views-check: $side slack from inputs [worst -path_delay $side -from [all_inputs]],\
+        to outputs [worst -path_delay $side -to [all_outputs]]"
+}
+
+check_setup -verbose
+set unconstrained 0
+foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  incr unconstrained [llength [lrange $error 1 end]]
+}
+puts "views-check: $unconstrained unconstrained endpoints, $unmatched unmatched patterns"
+if {$unconstrained || $unmatched} {
+  error "views-check: the $mode SDC at $corner leaves endpoints unconstrained or patterns unmatched"
+}
