@@ -19,8 +19,10 @@ puts [format "views-check: %s is %.3f by %.3f um, class %s" $design [expr {doubl
 set failed 0
 set edges {}
 set signals {}
+set supplies {}
 foreach term [$master getMTerms] {
   if {[$term getSigType] in {POWER GROUND}} {
+    lappend supplies [$term getName]
     set layers {}
     foreach pin [$term getMPins] {
       foreach box [$pin getGeometry] {
@@ -68,7 +70,12 @@ if {$blocked ne {M1 M2 M3 M4 M5 M6 M7} || [llength [$master getObstructions]] !=
 foreach corner {slow typical fast} {
   read_liberty $views/${design}_$corner.lib
   set cell [get_lib_cells ${design}_$corner/$design]
-  set ports [lmap port [get_lib_pins -of_objects $cell] {get_name $port}]
+  set ports {}
+  foreach port [get_lib_pins -of_objects $cell] {
+    if {![$port is_bus]} {
+      lappend ports [get_name $port]
+    }
+  }
   set roles {}
   foreach arc [concat {*}[get_timing_edges -of_objects $cell]] {
     dict incr roles [$arc role]
@@ -78,9 +85,13 @@ foreach corner {slow typical fast} {
     if {$name in $ports} continue
     set name
   }]
-  if {[llength $ports] != [llength $signals] || [llength $missing]} {
-    puts "views-check: ${design}_$corner differs from the abstract's [llength $signals] signal pins\
-          ([llength $missing] missing)"
+  set extra [lmap name $ports {
+    if {$name in $signals || $name in $supplies} continue
+    set name
+  }]
+  if {[llength $missing] || [llength $extra]} {
+    puts "views-check: ${design}_$corner lacks [llength $missing] of the abstract's signal pins and has\
+          [llength $extra] ports that the abstract lacks"
     incr failed
   }
 }
