@@ -131,6 +131,7 @@ $(VIEW_BASE)_%.lib: $(VIEW_BASE)_func_%.sdc $(VIEW_BASE)_%.spef flow/scripts/vie
 # read-back of the views by the installed tools; any error fails the target
 VIEW_CHECK = VIEWS_DIR=$(VIEWS) VIEWS_DESIGN=$(VIEW_DESIGN) FLOW_HOME=$(FLOW_HOME)
 VIEW_CHECKS := $(VIEWS)/check/abstract.log $(VIEWS)/check/gds.log \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/check/flow_$(mode)_%.log)) \
   $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/check/sdc_$(mode)_%.log))
 views-check: $(VIEW_CHECKS)
 	grep -h '^views-check' $(VIEW_CHECKS) | grep -v 'layer [0-9]'
@@ -146,11 +147,18 @@ $(VIEWS)/check/gds.log: $(VIEW_BASE).gds $(VIEW_BASE).lef flow/scripts/views_che
 	  || (tail -n 5 $@.part; exit 1)
 	mv $@.part $@
 
+# the hand-off SDC must time the netlist as the flow's own SDC does
 define view_check_sdc
-$(VIEWS)/check/sdc_$(1)_%.log: $(VIEW_BASE)_$(1)_%.sdc $(VIEW_BASE).v $(VIEW_BASE)_%.spef flow/scripts/views_check_sdc.tcl
+$(VIEWS)/check/flow_$(1)_%.log: constraints/$(1).sdc $(VIEW_BASE).v $(VIEW_BASE)_%.spef flow/scripts/views_check_sdc.tcl
 	mkdir -p $(VIEWS)/check
-	VIEWS_CORNER=$$* VIEWS_MODE=$(1) $(VIEW_CHECK) sta -no_init -no_splash -threads 1 -exit flow/scripts/views_check_sdc.tcl \
-	  > $$@.part 2>&1 || (tail -n 5 $$@.part; exit 1)
+	VIEWS_CORNER=$$* VIEWS_MODE=$(1) VIEWS_FLOW_SDC=$$< $(VIEW_CHECK) sta -no_init -no_splash -threads 1 -exit \
+	  flow/scripts/views_check_sdc.tcl > $$@.part 2>&1 || (tail -n 5 $$@.part; exit 1)
+	mv $$@.part $$@
+
+$(VIEWS)/check/sdc_$(1)_%.log: $(VIEW_BASE)_$(1)_%.sdc $(VIEWS)/check/flow_$(1)_%.log flow/scripts/views_check_sdc.tcl
+	mkdir -p $(VIEWS)/check
+	VIEWS_CORNER=$$* VIEWS_MODE=$(1) VIEWS_FLOW_LOG=$(VIEWS)/check/flow_$(1)_$$*.log $(VIEW_CHECK) sta -no_init -no_splash \
+	  -threads 1 -exit flow/scripts/views_check_sdc.tcl > $$@.part 2>&1 || (tail -n 5 $$@.part; exit 1)
 	mv $$@.part $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_check_sdc,$(mode))))

@@ -38,30 +38,42 @@ Views
      - write_sdc after constraints/func.sdc or constraints/shift.sdc, one session per
        mode and corner
 
-The flow's SDC refers its port delays to the register nearest the mean clock arrival
-(``-reference_pin``). The hand-off SDC gives them as numbers instead: the mean arrival
-of the corner is added to every input delay and subtracted from every output delay, and
-no file outside the repository is sourced.
+The flow's SDC refers its port delays to one register's clock pin (``-reference_pin``),
+which ``at_mean_arrival`` chooses as the one nearest the mean clock arrival while the SDC
+is read. The hand-off SDC gives the delays as numbers instead. Each -max delay takes that
+register's late clock arrival at the corner and each -min delay its early one, added to an
+input delay and taken from an output delay. A delay given for both sides is split in two.
+No file outside the repository is sourced.
 
-.. list-table::
+.. list-table:: Reference registers and their clock arrivals (ps)
    :header-rows: 1
 
    * - corner
-     - mean arrival, func
-     - mean arrival, shift
+     - func, early / late
+     - func, mean of all registers
+     - shift, early / late
      - Liberty clock tree path, min / max
    * - SS
-     - 409.7 ps
-     - 408.5 ps
-     - 293.8 / 422.7 ps
+     - 377.3 / 442.3
+     - 409.7
+     - 366.7 / 428.0
+     - 293.8 / 422.7
    * - TT
-     - 306.8 ps
-     - 308.7 ps
-     - 238.5 / 340.8 ps
+     - 280.4 / 326.3
+     - 306.8
+     - 272.6 / 317.0
+     - 238.5 / 340.8
    * - FF
-     - 250.8 ps
-     - 255.2 ps
-     - 207.0 / 298.6 ps
+     - 248.2 / 285.7
+     - 250.8
+     - 224.2 / 260.2
+     - 207.0 / 298.6
+
+The functional reference is
+g_collector[1].u_collector.g_source[0].g_component[2].u_source.g_group[3].data_reg[14] at
+SS and TT and u_tex_request.g_slot[0].g_component[0].u_data.g_group[2].data_reg[13] at FF.
+The shift reference is u_scoreboard.tag_phys[3] at SS and TT and
+u_scoreboard.tag_phys[283] at FF.
 
 Read-back
 ---------

@@ -16,29 +16,51 @@ set arrival [mean_clock_arrival clk]
 puts [format "views: mean clock arrival %.1f ps" $arrival]
 
 # numeric port delays
-# The flow's port delays refer to the register nearest the mean arrival, a pin that a chip netlist does not know. The
-# hand-off SDC adds the mean arrival to every input delay and takes it from every output delay instead.
+# The flow's port delays refer to the register nearest the mean arrival, a pin that a chip netlist does not know.
+# OpenSTA times every port delay from that pin's late clock arrival in setup and its early one in hold, with no
+# reconvergence credit. The hand-off SDC adds those arrivals of the same pin at this corner to the input delays and
+# takes them from the output delays, since the mean lies between them and would be optimistic.
 set written $session/${design}_${mode}_$corner.written.sdc
 write_sdc -no_timestamp $written
 set source [open $written]
 set sdc [open $views/${design}_${mode}_$corner.sdc w]
 set replaced 0
+set references {}
 while {[gets $source line] >= 0} {
-  if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{[^\}]*\}\](.*)$} $line -> command \
-        direction delay options ports]} {
-    set sign [expr {$direction eq "input" ? 1 : -1}]
-    set line [format "%s %.4f %s%s" $command [expr {$delay + $sign * $arrival}] $options $ports]
+  if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\](.*)$} $line -> command \
+        direction delay options reference ports]} {
+    set pin [get_pins $reference]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    dict set references $reference [list $early $late]
+    # A delay given for both sides is split, because its two sides move apart.
+    if {[regexp {(^| )-(min|max)( |$)} $options -> - side]} {
+      set sides [list $side]
+      set pattern {}
+    } else {
+      set sides {min max}
+      set pattern { -%s}
+    }
+    set lines {}
+    foreach side $sides {
+      set shift [expr {($side eq "max" ? $late : $early) * ($direction eq "input" ? 1 : -1)}]
+      lappend lines [format "%s %.4f %s[format $pattern $side]%s" $command [expr {$delay + $shift}] $options $ports]
+    }
+    set line [join $lines \n]
     incr replaced
   } elseif {[string match {*-reference_pin*} $line]} {
     error "views: unexpected reference pin in: $line"
   }
   puts $sdc $line
   if {$line eq "current_design $design"} {
-    puts $sdc [format "# port delays include the mean clock arrival at the registers, %.1f ps at the %s corner" \
-                 $arrival $corner]
+    set header [format "# port delays include the clock arrival at the reference register of the %s corner" $corner]
+    puts $sdc $header
   }
 }
 close $source
 close $sdc
 file delete $written
+dict for {reference times} $references {
+  puts [format "views: reference %s, early %.1f ps, late %.1f ps" $reference {*}$times]
+}
 puts "views: $replaced port delays made numeric"
