@@ -131,8 +131,21 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - 88,831 final (67,720 synthesized)
      - 46.95% at the start, 50.78% final
 
+   * - R15
+     - 1870c7a
+     - ``make signoff`` from a clean checkout at 7a9aa3d, stopped in global route (GRT-0116)
+     - -347.3 placed, -100.1 after the tree
+     - -110.9 placed
+     - -29.0 after the tree
+     - 19
+     - not routed
+     - 78,313 after the tree
+     - not recorded
+
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
 global route, R06 queue bookkeeping one edge later, R07 cell count by unit at COLLECTORS = 2 and 3 (synthesis only), R08 full flow of the R06 RTL, stopped,
 R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gate, R11 skid register, routing and sign-off, R12 make signoff from a clean checkout with the
-ECO stage.
+ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
+R15 release attempt with the port registers at their pins. The collector count is sized in
+sizing_collectors.rst.

@@ -6,7 +6,8 @@ banks. It collects up to three 512-bit sources for each decoded operation and ha
 to the ALU on a 1,536-bit bus, writes ALU results and out-of-order texture returns back,
 sends texture coordinates to the shared texture unit, and forwards results and returned
 texels to the operations that wait for them. It is one flat block in ASAP7 at 1.0 GHz with
-`COLLECTORS` = 2 operand collectors: 67,720 cells after synthesis, 16,995 flops.
+`COLLECTORS` = 2 operand collectors: 64,672 cells after synthesis, 16,907 flops (run R15,
+RTL of 1870c7a).
 
 ![Routed layout, run R12](doc/images/routed_r12.png)
 
@@ -25,9 +26,17 @@ figures are recorded in runs/signoff.csv. The locked limits were compared by
 `signoff run --only lock` in this checkout (passed), since the clean clone had no locked
 copy beside it.
 
-Bench, coverage and mutant figures come from `make test` at commit 2737845, which holds
-the frozen RTL; R12's sign-off passed the same checks with the same bench figures. Layout
-figures come from R12 (flow of e5ea075).
+Release 1.0 has not been made. The RTL changed after R12 (the texture request queue with a
+registered read pointer, the ALU in-flight table sized to its bound, and the tag fill that
+skips a busy tag; design review W10, W2 and W14), and the one `make signoff` run of the new
+RTL, R15 at commit 7a9aa3d, stopped in global routing with 19 overflows in the west column
+(runs/r15_release_attempt_port_moves.rst). The layout rows below are therefore still R12's,
+on the frozen RTL of b59bc56, and no layout figure of the current RTL is routed.
+
+Bench figures come from `make test` at commit 2737845 (frozen RTL) and again at 1870c7a
+(current RTL), which gave the same throughput and latencies. Mutants and coverage at
+1870c7a: 29 of 30 mutants and 19 of 20 controls caught, 413 of 413 lines and 137 of 137
+branches covered. Layout figures come from R12 (flow of e5ea075).
 
 | target | limit | result | run | commit |
 | --- | --- | --- | --- | --- |
@@ -36,11 +45,11 @@ figures come from R12 (flow of e5ea075).
 | texture returns per kilocycle | >= 250 | 256.0 | bench workload | 2737845 |
 | operation latency, every bank | <= 6 cycles | 6 (each bank 6) | bench latency | 2737845 |
 | texture return latency | <= 4 cycles | 3 (each bank 3) | bench latency | 2737845 |
-| mutants caught | 85%, control 70% | 28 of 30, 20 of 20 | make test | 2737845 |
-| line and branch coverage | 90% | 100% (415 lines), 100% (138 branches) | make test | 2737845 |
+| mutants caught | 85%, control 70% | 29 of 30, 19 of 20 | make test | 1870c7a |
+| line and branch coverage | 90% | 100% (413 lines), 100% (137 branches) | make test | 1870c7a |
 | utilization at the start, outline 1.5:1 | 47% | 46.95%, core 330.48 x 220.32 um, die 332.64 x 222.48 um | R12, own script | e5ea075 |
 | SLVT share | <= 28% of cells | 6.83% of 88,831 cells | R12 final, own script | e5ea075 |
-| cells | about 50,000 | 67,720 synthesized, 88,831 in the final database | R12 | e5ea075 |
+| cells | about 50,000 | 64,672 synthesized (R15, RTL of 1870c7a); 67,720 synthesized and 88,831 in the final database on the frozen RTL | R15, R12 | 7a9aa3d, e5ea075 |
 | setup, func mode, routed (SS / TT / FF) | >= 0 | -211.0 / -80.8 / -18.5 ps; 300 endpoints and -14.29 ns at SS | R12 sign-off | e5ea075 |
 | hold, both modes, routed (SS / TT / FF) | >= 0 | met / -1.9 / -21.5 ps; 148 endpoints at FF, on the texture return inputs | R12 sign-off | e5ea075 |
 | setup, shift mode | >= 0 | met | R12 sign-off | e5ea075 |
@@ -59,36 +68,59 @@ figures come from R12 (flow of e5ea075).
 ## Status
 
 Closed: the specification, the interface and the review table; the Murphi models of the
-tag protocol and of the pipeline; the RTL at full size, frozen at the RTL of b59bc56 with
+tag protocol and of the pipeline; the RTL at full size (frozen at b59bc56, then changed by W10, W2 and W14), with
 the outline above (doc/plan.rst, RTL freeze); the reference model and the self-checking
 bench with its 12 runs, full coverage and the mutant bars; constraints of both modes;
 the flow from synthesis to GDS with the team's floorplan, pins, grid to M9, scan
 stitching by placement, clock tree with balanced branches and the SRAM clocks hung on
-the register tree, and the ECO stage (repair on the routed wires, then a new route);
-`make signoff` end to end from a clean checkout (R12); the sign-off checks that pass on
+the register tree, and the ECO stage (threshold voltage swaps on the routed wires);
+`make signoff` end to end from a clean checkout on the frozen RTL (R12); the sign-off checks that passed on
 R12: design, bench, coverage, mutants, size, structure, placement, grid, equivalence,
 macros, gatesim, crossings, parasitics, corners, RTL, power, IR drop, sdc, constrained,
 exceptions and goals; the own scripts (scan shift, four-state, targets).
 
+Changed since R12, not yet carried through a routed run:
+- RTL: the texture request queue (W10), whose `tex_req_ready` now reaches only the read
+  pointer's three registers; the ALU in-flight table of 1 + C + 6 = 9 entries with an
+  assertion at allocation (W2); the tag fill that skips a busy tag (W14). A unit testbench
+  of the queue stands in tests/tex_request (Icarus, 7 cases); it is not yet called by
+  `make test`.
+- Flow: timing repair at global route is on again; the router runs to its own end; leaf
+  clock buffers more than 10 um from their registers move to them; the scan links are
+  drawn again by clock leaf before hold repair; parasitics are estimated again before the
+  tree stage's repair. In R15 these gave -100.1 ps setup after the tree (R12 -329.3 ps)
+  and 2,830 hold buffers (R12 6,808).
+- The ECO stage is now threshold voltage swaps only on the routed parasitics, so no wire
+  moves (R14 on R12's database: WNS -211.0 to -192.8 ps, TNS -14.29 to -3.33 ns). It has
+  not yet run inside `make signoff`.
+
 Open (each stands in signoff/pending or the design review with its figure):
-- Setup at SS: -211.0 ps over 300 endpoints, on the texture request queue's head: its
-  bookkeeping to the head data registers, and `tex_req_ready` to the head's gate enables,
-  whose 650 ps input budget leaves 133 ps for 338 ps of logic and wire (review W10). It
-  needs an RTL change after the freeze; a clock-only remedy was tried and gains 13 ps.
-- Hold at FF on the `tex_ret_data` inputs (-21.5 ps, 148 endpoints), whose setup at SS
-  leaves no room for hold delay.
-- Detailed routing does not converge within a run: a router pass over this die takes 25
-  to 30 minutes and 40 to 45 GB whatever the thread count, and R12 ends after two passes
-  of the ECO route with 4,596 violations, 191 shorts in LVS and 13 DRC rules (review W11).
-- The ECO stage's new route moved wires after its repair: 110 slew misses at SS and more
-  setup endpoints than the repair left (review W12).
-- R12's ECO route extracted parasitics before writing its database, which dropped the
-  router's patch wires: 40,364 minimum-area and 9,049 corner-spacing misses by sign-off.
-  The order is fixed in flow/scripts/eco_route.tcl; the fix has not been run (review W13).
-- Clock-pin slew at TT: 107.9 ps on 61 pins of gated branches whose registers lie far apart.
-- The cell count is well above the requirement's 50,000 (review W8).
-- The throughput margin is thin: bench seeds 1 to 9 gave 499.0 to 520.6 operations per
-  kilocycle before the skid register (review W1).
+- Port registers beside their pins. Moving the registers and the cells that serve one port
+  alone after global placement (7a9aa3d) congests the west column: 19 overflows in global
+  routing (R15). The output multiplexers of `tex_req_data` were still left behind, and
+  placement read -347.3 ps on 518 of those outputs. Trials with no move and with the
+  registers alone were started from R15's floorplan and have no result yet.
+- Routing, DRC, LVS, slack, clocks and electrical as in R12 below; none has been rerun on
+  the current RTL.
+- Setup at SS in R12: -211.0 ps over 300 endpoints on the texture request queue's head,
+  the path the W10 change removes.
+- Hold at FF on the `tex_ret_data` inputs in R12 (-21.5 ps, 148 endpoints).
+- Detailed routing does not converge within a run in R12: a router pass over this die
+  takes 25 to 30 minutes and 40 to 45 GB, and the memory is live router data (R13).
+- Clock-pin slew at TT in R12: 107.9 ps on 61 pins whose leaf buffers stood about 39 um
+  from their sinks; the leaf move addresses this and has not been routed.
+- The cell count is well above the requirement's 50,000 (review W8); the corrected
+  estimate is about 65,000 synthesized and 85,000 routed (runs/sizing_collectors.rst).
+- The throughput margin is thin: over seeds 1 to 20 at COLLECTORS = 2 the workload gave
+  495.9 to 520.6 operations per kilocycle (median 505.8), and seeds 3 (499.0) and 19
+  (495.9) fall below 500 (review W1). The sign-off figure is the fixed seed's 520.6.
+- Hand-off views: `make views` and `make views-check` were built and read back on R12's
+  database; the SDC comparison at TT and FF and the shift mode's 18,944 unconstrained
+  endpoints are open (runs/views_r12.rst). The hand-off SDC now takes the reference
+  register's early and late arrivals; that change has not been run.
+- Weaknesses of the queue testbench: `port_enable` has no effect inside the queue (an
+  equivalent mutant), and no bench check covers two writes into a queue with one free
+  place, which the arbiter rule prevents.
 
 ## Use
 
