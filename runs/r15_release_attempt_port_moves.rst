@@ -99,5 +99,28 @@ Three texture queue entries of about 450 bits each, their multiplexers and buffe
 stacked inwards from 1,041 west pins over a column a few tens of microns wide. R12, with
 the same outline and no move, routed globally with no overflow in 6 minutes. The move in
 this form is not used for a release. Two trials from R15's floorplan followed, one with
-no port move and one that moves the registers alone; they had not reached global routing
-when this record was written.
+no port move and one that moves the registers alone; at 7 threads each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placed WNS
+     - after the tree
+     - global route
+     - after global-route repair
+   * - no port move
+     - -290.0 ps
+     - -104.7 ps, 3,370 hold buffers
+     - overflow 0 in 41 min
+     - WNS -326.1 ps at tex_req_data[495], hold -83.8 ps, 206 hold buffers
+   * - registers moved alone
+     - not read
+     - not read
+     - still in hold repair at the session's end (-167.0 ps)
+     - not reached
+
+Without the move the block routes globally, but the read pointer's fan-out to about 450
+``tex_req_data`` multiplexers along the west edge still misses the 320 ps output budget.
+Neither placement closes it, and the next step is in the RTL: a copy of the read pointer
+for each group of pins, or registered outputs.
