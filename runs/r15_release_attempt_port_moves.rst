@@ -95,6 +95,11 @@ congestion among the texture queue entries' data nets and their gated clocks:
    M7   1216934   213525   17.55%   0 / 1 / 3
    [ERROR GRT-0116] Global routing finished with congestion.
 
+.. image:: ../doc/images/placed_r15.png
+
+R15's placed database (make picture): the texture queue's cells packed into the column
+left of the first macro pair, under the west pins.
+
 Three texture queue entries of about 450 bits each, their multiplexers and buffers, were
 stacked inwards from 1,041 west pins over a column a few tens of microns wide. R12, with
 the same outline and no move, routed globally with no overflow in 6 minutes. The move in
