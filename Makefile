@@ -13,9 +13,13 @@ all: test
 vectors:
 	python3 model/quickstep_rf_model.py --out tests/cases
 
-# function checks on the sources
+# function checks on the sources: the texture request queue's own bench, then the signoff command's checks; both
+# run, and the target fails if either failed
 test:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test
+	status=0; \
+	tests/tex_request/run.sh || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test || status=1; \
+	exit $$status
 
 # four-state simulation of the RTL, or of a gate netlist given as NETLIST=path
 four-state:

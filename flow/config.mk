@@ -42,6 +42,8 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(QS_ROOT)/flow/scripts/place_post.tcl
+# the port register move of place_post.tcl, off: see that script
+export PORT_MOVE ?= 0
 export POST_RESIZE_TCL = $(QS_ROOT)/flow/scripts/supplies.tcl
 
 # clock tree

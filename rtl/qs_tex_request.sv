@@ -32,8 +32,11 @@ module qs_tex_request (
   logic [2:0]         entry_take_a;
   logic [2:0]         write_select;
   logic [2:0]         write_next;
-  logic [2:0]         read_select;
-  logic [2:0]         read_pop;
+  // one copy of the read pointer for each group of request pins; copy 0 serves the tag pins too
+  localparam int PIN_GROUPS = 16;
+  localparam int GROUP_BITS = 512 / PIN_GROUPS;
+  logic [PIN_GROUPS-1:0][2:0] read_copy;   // the read pointer, one-hot
+  logic [PIN_GROUPS-1:0][2:0] read_copy_pop;
   logic               valid_port;
   logic               valid_hold;
   logic               valid_pop;
@@ -62,8 +65,17 @@ module qs_tex_request (
   assign tex_req_valid = valid_port & port_reset_n;
 
   // one and-or level from the entries to the pins
-  assign tex_req_data = ({512{read_select[0]}} & entry_data[0]) | ({512{read_select[1]}} & entry_data[1]) | ({512{read_select[2]}} & entry_data[2]);
-  assign tex_req_tag = ({5{read_select[0]}} & entry_tag[0]) | ({5{read_select[1]}} & entry_tag[1]) | ({5{read_select[2]}} & entry_tag[2]);
+  // Each group of 32 request pins takes its selects from a read pointer copy of its own, so that no pointer flop
+  // drives more than 37 multiplexers and each copy can sit beside its group of pins. The copies advance together
+  // and equal one another, which the assertion below checks in every simulation.
+  for (genvar g = 0; g < PIN_GROUPS; g++) begin : g_pin_group
+    assign tex_req_data[g * GROUP_BITS +: GROUP_BITS] =
+      ({GROUP_BITS{read_copy[g][0]}} & entry_data[0][g * GROUP_BITS +: GROUP_BITS]) |
+      ({GROUP_BITS{read_copy[g][1]}} & entry_data[1][g * GROUP_BITS +: GROUP_BITS]) |
+      ({GROUP_BITS{read_copy[g][2]}} & entry_data[2][g * GROUP_BITS +: GROUP_BITS]);
+  end
+  assign tex_req_tag = ({5{read_copy[0][0]}} & entry_tag[0]) | ({5{read_copy[0][1]}} & entry_tag[1]) |
+                       ({5{read_copy[0][2]}} & entry_tag[2]);
 
   // write port a carries lane 3 or a dependent sample, never both
   assign a_valid = lane_valid | disp_valid;
@@ -80,12 +92,11 @@ module qs_tex_request (
       entry_take_a[i] = a_valid & write_select[i];
       entry_write[i] = (any_write & write_select[i]) | (both_write & write_select[(i + 2) % 3]);
       write_next[i] = both_write ? write_select[(i + 1) % 3] : (any_write ? write_select[(i + 2) % 3] : write_select[i]);
-      read_pop[i] = popping ? read_select[(i + 2) % 3] : read_select[i];
     end
   end
 
-  // The count takes the pop one edge later, from popped, so that tex_req_ready reaches only the read pointer,
-  // valid_port and popped. Writes never need the entry being popped, because the places in use also count it
+  // The count takes the pop one edge later, from popped, so that tex_req_ready reaches only the read pointer
+  // copies, valid_port and popped. Writes never need the entry being popped, because the places in use also count it
   // until the cycle after the pop.
   assign count = count_base - {1'b0, popped};
   assign count_in = count + writes;
@@ -104,11 +115,31 @@ module qs_tex_request (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_select <= 3'b001;
       popped <= 1'b0;
     end else begin
-      read_select <= tex_req_ready ? read_pop : read_select;
       popped <= tex_req_ready & popping;
+    end
+  end
+
+  // Each copy advances from its own value, so that synthesis keeps it as a register of its own.
+  for (genvar g = 0; g < PIN_GROUPS; g++) begin : g_read_copy
+    assign read_copy_pop[g] = popping ? {read_copy[g][1:0], read_copy[g][2]} : read_copy[g];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        read_copy[g] <= 3'b001;
+      end else begin
+        read_copy[g] <= tex_req_ready ? read_copy_pop[g] : read_copy[g];
+      end
+    end
+  end
+
+  // every copy equals copy 0
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      for (int g = 0; g < PIN_GROUPS; g++) begin
+        assert (read_copy[g] == read_copy[0]) else $error("tex_request: read pointer copy %0d differs", g);
+      end
     end
   end
 
