@@ -8,7 +8,7 @@ second. Rows F1 to F12 were found while the specification was written, by
 working pin counts, areas, budgets and hazards through it. Rows A1 to A13
 are the changes to the architecture made since, each for a failing case of
 a placed run, a timing estimate or the bench, and they were reviewed in the
-same way. Row M1 is the finding of the protocol models. Rows W1 to W14 are
+same way. Row M1 is the finding of the protocol models. Rows W1 to W15 are
 weaknesses found by reasoning and by the checks. The fixes are in the
 specification and the interface specification, except where a row says
 otherwise.
@@ -699,6 +699,23 @@ Weaknesses
      - ``+test=tags`` now also holds every tag, then a waiting sample and
        a waiting coordinate operation, each in DC for 36 cycles: passed.
        Failed before the fix.
+
+   * - W15
+     - high
+     - With the registered read pointer of W10, each of its three flops
+       selects all 517 request pins. In R15 the placed worst path ran from
+       ``read_select[0]`` through three levels of placement buffers to the
+       and-or of ``tex_req_data[392]``: 667.3 ps against the 320 ps output
+       budget (-347.3 ps), with 518 failing outputs. Without the port move
+       the same path read -326.1 ps after global-route repair.
+     - The read pointer is held in 16 equal copies, one for each group of
+       32 data pins, and copy 0 also selects the tag. Each copy advances
+       from its own value, so that synthesis keeps every copy. No pointer
+       flop drives more than 37 and-or gates, and each copy can be placed
+       beside its group of pins.
+     - assertion in ``qs_tex_request`` that every copy equals copy 0. A copy
+       reset to the wrong entry fails it, and the queue's own bench, in
+       every case. The queue's own bench and ``make test`` on the new RTL.
 
 Runs
 ----

@@ -74,7 +74,8 @@ output comes straight from one, with five exceptions:
   copy of its valid and a pop flag, from which the count and the places in
   use take the pop one edge later.
 - ``tex_req_data`` and ``tex_req_tag`` come from the queue's three entries
-  through one and-or level, selected by the read pointer.
+  through one and-or level, selected by a copy of the read pointer for each
+  group of 32 pins.
 - ``alu_res_ctrl`` indexes the in-flight table as the result is taken, and
   the register beside the result register takes the entry's physical number
   and mask at the same edge (see ALU results).
@@ -453,7 +454,10 @@ Texture request queue
 The queue holds three requests in three entries of data and tag. They are
 written at a write pointer and read through a read pointer, both one-hot
 registers, and ``tex_req_data`` and ``tex_req_tag`` come from the entry
-that the read pointer selects. It has two write ports. Port A takes the
+that the read pointer selects. The read pointer is held in 16 equal copies,
+one for each group of 32 data pins, and the first copy also selects the
+tag, so that no pointer flop drives more than 37 multiplexers. It has two
+write ports. Port A takes the
 lane-3 read of a sample or a sample drained from its collector, never both
 in one cycle. Port B takes a coordinate result from the result register,
 into the entry after port A's when both write in one cycle. An entry is
@@ -461,7 +465,7 @@ written only while it is free, so a request stays unchanged while it is
 presented. A request written at an edge is presented from that edge on when
 the queue was empty or its last request was taken at the same edge.
 
-A transfer advances the read pointer and nothing else. ``tex_req_ready``
+A transfer advances the read pointer copies and nothing else. ``tex_req_ready``
 selects between the next values of the read pointer and of the port copy
 of the valid for a pop and for a hold, each built from registers. The
 count of requests takes the pop one edge later, from a pop flag, as the

@@ -93,6 +93,27 @@ module tex_request_tb;
   int            auto_reserve = 65;
   logic          claim;
 
+  // producers that reserve on room_any and room_two and write a fixed delay later
+  localparam int SLOTS = 16;
+  logic [1:0]    port_a_slot [SLOTS];
+  logic          port_b_slot [SLOTS];
+  logic          produce;
+  int            produce_ready;
+  int            produce_want;
+  int            produce_sample;
+  int            lane_delay;
+  int            sample_delay;
+  int            coord_delay;
+
+  // requests in write order, port a ahead of port b
+  int            order [$];
+  logic          check_order;
+
+  // boundary cases that the producer case must reach
+  localparam int COVERS = 8;
+  int            covered [COVERS];
+  string         cover_name [COVERS];
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20) begin
@@ -126,6 +147,66 @@ module tex_request_tb;
     outstanding = 0;
     occupancy = 0;
     reserved = 0;
+    order.delete();
+  endfunction
+
+  function automatic void expect_room(logic any, logic two);
+    if (room_any !== any || room_two !== two) begin
+      fail($sformatf("room_any %b room_two %b, expected %b %b", room_any, room_two, any, two));
+    end
+  endfunction
+
+  function automatic void hit(int point, logic condition);
+    if (condition) begin
+      covered[point]++;
+    end
+  endfunction
+
+  // A collector that claims the queue keeps lane 3 off the last free place, as the arbiter does. A sample is
+  // dispatched only while its port a cycle is free of lane 3 writes, and lane 3 yields to a booked sample.
+  function automatic void produce_requests();
+    int now;
+    int due;
+    logic lane_want;
+    logic sample;
+    now = cycle % SLOTS;
+
+    // writes due in this cycle
+    next_lane = port_a_slot[now] == 2'd1;
+    next_disp = port_a_slot[now] == 2'd2;
+    next_coord = port_b_slot[now];
+    port_a_slot[now] = 2'd0;
+    port_b_slot[now] = 1'b0;
+
+    next_ready = $urandom_range(99) < produce_ready;
+    claim = $urandom_range(99) < produce_want;
+    sample = $urandom_range(99) < produce_sample;
+    lane_want = $urandom_range(99) < produce_want;
+
+    // dispatch of a sample or coordinate bundle
+    if (claim && room_any) begin
+      if (sample) begin
+        due = (cycle + sample_delay) % SLOTS;
+        if (port_a_slot[due] == 2'd0) begin
+          next_reserve_alu = 1'b1;
+          port_a_slot[due] = 2'd2;
+        end
+      end else begin
+        due = (cycle + coord_delay) % SLOTS;
+        if (!port_b_slot[due]) begin
+          next_reserve_alu = 1'b1;
+          port_b_slot[due] = 1'b1;
+        end
+      end
+    end
+
+    // lane 3 grant
+    hit(6, lane_want && claim && room_any && !room_two);
+    due = (cycle + lane_delay) % SLOTS;
+    if (lane_want && (room_two || (room_any && !claim)) && port_a_slot[due] == 2'd0) begin
+      next_reserve_lane = 1'b1;
+      port_a_slot[due] = 2'd1;
+    end
   endfunction
 
   // a request is written only against a place reserved in an earlier cycle, and a reservation only with room
@@ -149,6 +230,8 @@ module tex_request_tb;
   // one cycle: drive after the edge, check before the next
   task automatic step();
     int id;
+    int writes;
+    int position;
     logic transfer;
     logic normal;
 
@@ -172,6 +255,9 @@ module tex_request_tb;
       if (reserved > next_lane + next_disp && $urandom_range(99) < auto_write) begin
         next_coord = 1'b1;
       end
+    end
+    if (produce) begin
+      produce_requests();
     end
     legal_inputs();
     rst_n = next_rst_n;
@@ -228,6 +314,12 @@ module tex_request_tb;
       fail("more than three places in use");
     end
 
+    // writes within the free places, where a place freed by a pop is free from the next cycle
+    writes = lane_valid + disp_valid + coord_valid;
+    if (rst_q && writes > 0 && writes > 3 - occupancy) begin
+      fail($sformatf("%0d writes into %0d free places", writes, 3 - occupancy));
+    end
+
     // transfer at the coming edge
     transfer = normal && tex_req_valid === 1'b1 && tex_req_ready;
     if (transfer) begin
@@ -245,6 +337,26 @@ module tex_request_tb;
       transfers++;
     end
 
+    // first in, first out
+    if (transfer && check_order) begin
+      if (order.size() == 0) begin
+        fail($sformatf("request %0d delivered with none in order", id));
+      end else if (order[0] != id) begin
+        fail($sformatf("request %0d delivered ahead of request %0d", id, order[0]));
+        position = -1;
+        foreach (order[i]) begin
+          if (order[i] == id && position < 0) begin
+            position = i;
+          end
+        end
+        if (position >= 0) begin
+          order.delete(position);
+        end
+      end else begin
+        void'(order.pop_front());
+      end
+    end
+
     last_valid = tex_req_valid;
     last_ready = tex_req_ready;
     last_normal = normal;
@@ -255,16 +367,26 @@ module tex_request_tb;
     if (!rst_q) begin
       clear_model();
     end else begin
+      hit(0, occupancy == 2 && writes == 1 && transfer);
+      hit(1, occupancy == 2 && writes == 1 && !transfer);
+      hit(2, occupancy == 1 && writes == 2 && transfer);
+      hit(3, occupancy + reserved == 2 && reserve_alu && !reserve_lane);
+      hit(4, occupancy + reserved == 2 && reserve_lane && !reserve_alu);
+      hit(5, occupancy + reserved == 3 && transfer);
+      hit(7, occupancy + reserved == 1 && reserve_alu && reserve_lane);
       occupancy = occupancy - transfer + lane_valid + disp_valid + coord_valid;
       reserved = reserved - (lane_valid + disp_valid + coord_valid) + reserve_lane + reserve_alu;
       if (lane_valid) begin
         expect_request(lane_data, lane_tag);
+        order.push_back(lane_data[31:0]);
       end
       if (disp_valid) begin
         expect_request(disp_data, disp_tag);
+        order.push_back(disp_data[31:0]);
       end
       if (coord_valid) begin
         expect_request(coord_data, coord_tag);
+        order.push_back(coord_data[31:0]);
       end
     end
 
@@ -340,6 +462,22 @@ module tex_request_tb;
     drain();
   endtask
 
+  // producers at the room boundary until the reservations are written, then a drain
+  task automatic producer_traffic(int cycles, int ready_percent);
+    produce_ready = ready_percent;
+    produce_want = 90;
+    produce_sample = 40;
+    produce = 1'b1;
+    idle(cycles);
+
+    produce_want = 0;
+    while (reserved > 0) begin
+      step();
+    end
+    produce = 1'b0;
+    drain();
+  endtask
+
   initial begin
     int seed;
     int count;
@@ -357,6 +495,23 @@ module tex_request_tb;
     next_lane = 1'b0;
     next_disp = 1'b0;
     next_coord = 1'b0;
+    produce = 1'b0;
+    check_order = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      port_a_slot[i] = 2'd0;
+      port_b_slot[i] = 1'b0;
+    end
+    for (int i = 0; i < COVERS; i++) begin
+      covered[i] = 0;
+    end
+    cover_name[0] = "one write at one free place with a pop";
+    cover_name[1] = "one write at one free place without a pop";
+    cover_name[2] = "two writes at two free places with a pop";
+    cover_name[3] = "last place reserved by a bundle";
+    cover_name[4] = "last place reserved by lane 3";
+    cover_name[5] = "pop with every place in use";
+    cover_name[6] = "lane 3 held off the last place by a claim";
+    cover_name[7] = "both reservations at two free places";
     clear_model();
     if (!$value$plusargs("test=%s", test)) begin
       test = "random";
@@ -510,6 +665,99 @@ module tex_request_tb;
       next_coord = 1'b1;
       step();
       drain();
+    end else if (test == "one_free_place") begin
+      check_order = 1'b1;
+
+      // two queued, the last place reserved by a bundle and written in the cycle of a pop
+      fill(2);
+      next_reserve_alu = 1'b1;
+      step();
+      expect_room(1'b1, 1'b0);
+      next_ready = 1'b1;
+      next_coord = 1'b1;
+      step();
+      expect_room(1'b0, 1'b0);
+      next_ready = 1'b0;
+      step();
+      expect_room(1'b1, 1'b0);
+
+      // the same through lane 3
+      next_reserve_lane = 1'b1;
+      step();
+      expect_room(1'b1, 1'b0);
+      next_ready = 1'b1;
+      next_lane = 1'b1;
+      step();
+      expect_room(1'b0, 1'b0);
+      next_ready = 1'b0;
+      step();
+      expect_room(1'b1, 1'b0);
+
+      // last place reserved in the cycle of a pop, the freed place taken by lane 3, both written with a pop
+      next_ready = 1'b1;
+      next_reserve_alu = 1'b1;
+      step();
+      expect_room(1'b1, 1'b0);
+      next_ready = 1'b0;
+      next_reserve_lane = 1'b1;
+      step();
+      expect_room(1'b1, 1'b0);
+      next_ready = 1'b1;
+      next_disp = 1'b1;
+      next_coord = 1'b1;
+      step();
+      expect_room(1'b0, 1'b0);
+      next_ready = 1'b0;
+      step();
+      expect_room(1'b1, 1'b0);
+
+      // full queue popped, the freed place reported from the next cycle only
+      next_reserve_alu = 1'b1;
+      step();
+      next_coord = 1'b1;
+      step();
+      expect_room(1'b0, 1'b0);
+      next_ready = 1'b1;
+      step();
+      expect_room(1'b0, 1'b0);
+      step();
+      expect_room(1'b1, 1'b0);
+
+      // two reservations at two free places while the last request leaves, then the third place
+      next_reserve_alu = 1'b1;
+      next_reserve_lane = 1'b1;
+      step();
+      expect_room(1'b1, 1'b1);
+      next_ready = 1'b0;
+      next_reserve_alu = 1'b1;
+      step();
+      expect_room(1'b1, 1'b0);
+      next_lane = 1'b1;
+      next_coord = 1'b1;
+      step();
+      expect_room(1'b0, 1'b0);
+      next_ready = 1'b1;
+      next_disp = 1'b1;
+      step();
+      expect_room(1'b0, 1'b0);
+      next_ready = 1'b0;
+      step();
+      expect_room(1'b1, 1'b0);
+      drain();
+    end else if (test == "producers") begin
+      check_order = 1'b1;
+      for (int segment = 0; segment < 12; segment++) begin
+        lane_delay = 1 + segment % 3;
+        sample_delay = 1 + segment % 2;
+        coord_delay = 1 + segment % 7;
+        producer_traffic(800, segment < 6 ? 30 : 70);
+      end
+      for (int i = 0; i < COVERS; i++) begin
+        if (covered[i] == 0) begin
+          $display("FAIL %s: never reached: %s", test, cover_name[i]);
+          errors++;
+        end
+      end
     end else if (test == "random") begin
       random_traffic(20000, 60, 70, 0);
       random_traffic(20000, 90, 95, 0);
