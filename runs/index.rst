@@ -142,10 +142,32 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - 78,313 after the tree
      - not recorded
 
+   * - R16
+     - 1e6b7fd
+     - ``make signoff`` from a clean checkout at 1e6b7fd; detailed route, first pass done
+     - -196.5 placed, -107.9 after the tree, -114.2 after global-route repair
+     - -40.6 placed
+     - -13.8 after global-route repair (10 ps margin)
+     - 0
+     - 35,787 router after the first pass
+     - 64,687 synthesized, 80,033 after global-route repair
+     - 48% placed
+   * - R17
+     - 6abb4f8
+     - placement only, at 4 threads, port move on
+     - -522.8 placed
+     - -219.0 placed
+     - -0.3 placed
+     - not routed
+     - not routed
+     - 67,611 synthesized
+     - not recorded
+
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
 global route, R06 queue bookkeeping one edge later, R07 cell count by unit at COLLECTORS = 2 and 3 (synthesis only), R08 full flow of the R06 RTL, stopped,
 R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gate, R11 skid register, routing and sign-off, R12 make signoff from a clean checkout with the
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
-R15 release attempt with the port registers at their pins. The collector count is sized in
+R15 release attempt with the port registers at their pins, R16 release run with the read
+pointer copies, R17 placement of the texture queue with an output register. The collector count is sized in
 sizing_collectors.rst.

@@ -63,7 +63,8 @@ default. ``tests/sizing/workload.sh C SEED...`` therefore builds a copy of the b
 build/sizing/ with both set to C, and runs ``+test=workload`` once for each
 ``+verilator+seed+N``. At C = 2 the copy behaves as the bench itself, and seed 1, the
 bench's sign-off seed, gives the sign-off figure. Every figure below was the same on
-c08b36d. All figures are per kilocycle, against 500 operations, 250 texture requests and
+c08b36d, and the C = 2 row again on 1e6b7fd, whose read pointer copies change no cycle
+of the queue. All figures are per kilocycle, against 500 operations, 250 texture requests and
 250 returns.
 
 .. code-block:: text
