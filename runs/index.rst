@@ -147,7 +147,7 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - ``make signoff`` from a clean checkout at 1e6b7fd; detailed route, first pass done
      - -196.5 placed, -107.9 after the tree, -114.2 after global-route repair
      - -40.6 placed
-     - -13.8 after global-route repair (10 ps margin)
+     - -13.8 after global-route repair
      - 0
      - 35,787 router after the first pass
      - 64,687 synthesized, 80,033 after global-route repair

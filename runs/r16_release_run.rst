@@ -25,15 +25,15 @@ again by clock leaf, and the ECO stage of threshold voltage swaps.
      - WNS -196.5 ps, TNS -40.6 ns, 486 failing endpoints (R15 -347.3 ps, -110.9 ns)
    * - clock tree and repair
      - 27 min
-     - WNS -107.9 ps over 227 endpoints after setup repair; hold -3.5 ps against the
-       10 ps margin after 2,109 hold buffers
+     - WNS -107.9 ps over 227 endpoints after setup repair; hold -3.5 ps after 2,109
+       hold buffers, by the repair's own table (it aims at a 10 ps margin)
    * - global route
      - 7 min
      - overflow 0, 1,522,021 um
    * - repair on global-route parasitics
      - 56 min
-     - setup -222.1 to -114.2 ps, 2,489 to 222 endpoints; hold -56.3 to -13.8 ps against
-       the 10 ps margin after 2,122 more hold buffers
+     - setup -222.1 to -114.2 ps, 2,489 to 222 endpoints; hold -56.3 to -13.8 ps after
+       2,122 more hold buffers
    * - detailed route, first pass
      - 68 min
      - 35,787 violations, peak 43.0 GB
@@ -117,7 +117,7 @@ Global route
 
 The repair on global-route parasitics met neither setup nor hold. Setup stopped at
 -114.2 ps on the texture request outputs, whose wire from the entries it cannot shorten.
-Hold stopped at -13.8 ps against its 10 ps margin on the texture return register's inputs
+Hold stopped at -13.8 ps, where the repair aims at +10 ps, on the texture return register's inputs
 (``u_tex_return.ret_data[266]``), after 1,820 iterations over 1,356 endpoints that began
 at -56.3 ps on the scan inputs of the texture write register. The route was started all the same, since
 this run is the release attempt and its route, ECO and sign-off figures are the ones
