@@ -144,7 +144,7 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
 
    * - R16
      - 1e6b7fd
-     - ``make signoff`` from a clean checkout at 1e6b7fd; detailed route, first pass done
+     - ``make signoff`` from a clean checkout at 1e6b7fd; stopped in the router's second pass
      - -196.5 placed, -107.9 after the tree, -114.2 after global-route repair
      - -40.6 placed
      - -13.8 after global-route repair

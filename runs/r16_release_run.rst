@@ -36,7 +36,7 @@ again by clock leaf, and the ECO stage of threshold voltage swaps.
        2,122 more hold buffers
    * - detailed route, first pass
      - 68 min
-     - 35,787 violations, peak 43.0 GB
+     - 35,787 violations, peak 43.0 GB; stopped in the second pass
 
 Placement
 ---------
@@ -129,6 +129,65 @@ missing from every run since R12.
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    [INFO FLW-0009] Clock clk slack -114.087
 
+Texture return input
+--------------------
+
+One ``tex_ret_data`` bit, bit 232, shows how the return inputs stand on R16's global-route
+database, timed with the flow's constraints on global-route parasitics in one session per
+corner (tests/targets/session.tcl). R12's figures are from its routed database.
+
+.. code-block:: text
+
+   register at (139.2, 187.7), pin at (0.0, 174.9), distance 152.0 um
+
+   SS setup                                                          time
+     clock of the reference register (u_decode.count_q[190])        478.0
+     tex_ret_data[232] (in), after 650 ps                          1129.9
+     hold29766/Y (BUFx2_ASAP7_75t_R)                       31.1    1161.0
+     hold26969/Y (HB4xp67_ASAP7_75t_R)                    106.4    1267.4
+     hold29767/Y (BUFx2_ASAP7_75t_R)                       37.7    1305.1
+     input735/Y (BUFx2_ASAP7_75t_L)                        30.2    1335.2
+     place24103/Y (BUFx3_ASAP7_75t_L)      24.3 fF          48.1    1383.3
+     u_tex_return.ret_data[232]$_DFF_P_/D                           1412.3
+     clkbuf_leaf_37_clk_regs/Y             16.4 fF         140.0    1457.6
+     capture clock at the register                                  1459.5
+     slack                                                            -7.9
+
+   FF hold
+     clock of the reference register (u_scoreboard.entry_busy[2])   256.9
+     three hold cells                                                69.0
+     u_tex_return.ret_data[232]$_DFF_P_/D                            385.3
+     clkbuf_leaf_37_clk_regs/Y                             145.7     370.5
+     capture clock at the register                                   373.0
+     slack                                                             2.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tex_ret_data[232]``
+     - R12, routed
+     - R16, global route
+   * - register to pin
+     - 39.3 um
+     - 152.0 um
+   * - SS setup slack
+     - +106.6 ps
+     - -7.9 ps
+   * - FF hold slack
+     - -21.5 ps
+     - +2.3 ps
+   * - capture clock against the reference register
+     - 72 ps late, through a 172.7 um leaf net
+     - 116.1 ps late at FF, 18.5 ps early at SS; the leaf buffer takes 145.7 ps at FF
+
+Hold is met here only with three hold cells on the input, which cost 175 ps of the setup
+time at SS, and the register stands 152 um from its pin because no move took it there. The
+cause in both runs is the leaf of the capture register: one buffer drives registers far
+apart, so its wire alone delays the capture clock by 140 ps, while the port budget is
+taken from the reference register's arrival. The leaf move of the tree stage moved 15
+leaf buffers in R16 and did not reach this one. Registers at their pins on one short leaf
+would need no hold cells on these inputs.
+
 Detailed route
 --------------
 
@@ -151,4 +210,8 @@ every routed region's data until the pass ends.
    eolKeepOut           0   9549      0   1518      0    912      0    162      0     36      0      6
    [INFO DRT-0267] cpu time = 13:59:40, elapsed time = 01:08:27, memory = 38971.91 (MB), peak = 42976.75 (MB)
 
-DRT_PROGRESS
+The run was stopped eight minutes into the router's second pass. Two more passes over the
+whole die at about an hour each, the later passes, the ECO stage, the final stage and the
+sign-off run could not end within the time left for this run, and the machine was needed
+for R18, which places the next texture queue. So R16 gives no route, ECO, DRC, LVS or
+sign-off figure, and no router convergence figure beyond the first pass.

@@ -24,8 +24,9 @@ routing, drc, lvs, slack, clocks and electrical open (runs/r12_make_signoff_with
 Run R16 is `make signoff` from a clean checkout at commit 1e6b7fd, the RTL with the
 changes listed below. It passed placement, the clock tree and global routing without
 overflow, and its figures below are those of the stages it reached
-(runs/r16_release_run.rst). Its route was still in progress when this README was written;
-no detailed-route, ECO, DRC, LVS or sign-off figure of the current RTL exists.
+(runs/r16_release_run.rst). It was stopped in the router's second pass, since the route,
+ECO and sign-off could not end in the time left; no detailed-route, ECO, DRC, LVS or
+sign-off figure of the current RTL exists.
 
 Bench, coverage and mutant figures come from `make test` at 1e6b7fd. Routed and sign-off
 figures are still R12's, on the frozen RTL, and say so.
@@ -51,7 +52,7 @@ figures are still R12's, on the frozen RTL, and say so.
 | clock-pin slew at TT | <= 60 ps | 107.9 ps, 61 of 16,995 pins over | R12 sign-off | e5ea075 |
 | port skew against the mean clock arrival | within 5% or 30 ps | 49.3 ps (FF), met | R12 sign-off | e5ea075 |
 | global route overflow | 0 | 0 | R16 | 1e6b7fd |
-| detailed route | no violation | 35,787 after the router's first pass (68 min, peak 43.0 GB), route in progress; R12 4,596 after two passes | R16, R12 | 1e6b7fd, e5ea075 |
+| detailed route | no violation | 35,787 after the router's first pass (68 min, peak 43.0 GB), run stopped in the second; R12 4,596 after two passes | R16, R12 | 1e6b7fd, e5ea075 |
 | DRC, LVS | clean | 13 rules on 157 of 782 windows; 191 shorts | R12 sign-off | e5ea075 |
 | static IR drop, bumps on M9 | <= 2% per rail | VDD 1.72% (12 mV), VSS 1.39% at 141.9 mW | R12 sign-off | e5ea075 |
 | scan shift through all 16 chains | pass | pass | R12 final netlist, own script | e5ea075 |
@@ -105,10 +106,14 @@ Open (each stands in signoff/pending or the design review with its figure):
 - Detailed routing to convergence, the ECO stage inside `make signoff`, DRC and LVS
   (R12: 4,596 router violations, 13 DRC rules, 191 shorts, 25 shapes missing from the
   GDS), slew and clock-pin slew: no run of the current RTL has reached them.
-- The `tex_ret_data` setup and hold path report before and after, the port register
-  clock arrivals, the hand-off views and the floorplan note on a final database of the
-  current RTL.
-- Release 1.0: its `make signoff` has not finished.
+- The texture return inputs: on R16's global-route database the register of
+  `tex_ret_data[232]` stands 152 um from its pin, with -7.9 ps setup at SS and +2.3 ps
+  hold at FF bought with three hold cells, because its clock leaf buffer takes 140 ps on a
+  long wire (R12 routed: 39.3 um, +106.6 ps, -21.5 ps). Not yet on a routed database.
+- The port register clock arrivals, the hand-off views and the floorplan note on a final
+  database of the current RTL.
+- Release 1.0: no `make signoff` of the current RTL has finished (R16 was stopped in
+  routing).
 - The cell count is well above the requirement's 50,000 (review W8); the corrected
   estimate is about 65,000 synthesized and 85,000 routed (runs/sizing_collectors.rst).
 - The throughput margin is thin: over seeds 1 to 20 at COLLECTORS = 2 the workload gave
