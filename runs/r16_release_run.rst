@@ -188,6 +188,28 @@ taken from the reference register's arrival. The leaf move of the tree stage mov
 leaf buffers in R16 and did not reach this one. Registers at their pins on one short leaf
 would need no hold cells on these inputs.
 
+Port register clock arrivals
+----------------------------
+
+tests/targets/clock_report.tcl on the same database, one session per corner, failed the
+window of 50 ps around the mean clock arrival of the flops at both corners (R12 routed: none
+outside, -28.9 to +32.4 ps at SS):
+
+.. code-block:: text
+
+   corner slow, parasitics: global-route estimate
+   clock latency mean over the flops: 443.0 ps
+   clock latency of the port registers: min 409.5 ps (-33.5), max 514.9 ps (+71.9), spread 105.4 ps
+   port registers outside the mean +- 50.0 ps: 195
+       +71.9 ps   514.9 ps  FAIL   u_tex_request.g_entry[0].u_data.g_group[7].data_reg[5]$_DFF_P_/CLK
+   corner fast, parasitics: global-route estimate
+   clock latency of the port registers: min 257.6 ps (-19.4), max 354.3 ps (+77.3), spread 96.6 ps
+   port registers outside the mean +- 50.0 ps: 514
+
+The late registers sit behind the clock gates of the texture queue's entries and of the
+texture write register, whose gated branches reach registers spread across the die, since
+neither is placed at its pins.
+
 Detailed route
 --------------
 

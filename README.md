@@ -46,7 +46,7 @@ figures are still R12's, on the frozen RTL, and say so.
 | setup at SS, func mode | >= 0 | -196.5 ps placed, -107.9 ps after the tree, -114.2 ps after global-route repair (222 endpoints, texture request outputs); R12 routed -211.0 / -80.8 / -18.5 ps at SS / TT / FF | R16, R12 sign-off | 1e6b7fd, e5ea075 |
 | hold at FF, both modes | >= 0 | -13.8 ps after global-route repair, by the repair's own table (it aims at a 10 ps margin); R12 routed -21.5 ps, 148 endpoints on the texture return inputs | R16, R12 sign-off | 1e6b7fd, e5ea075 |
 | setup, shift mode | >= 0 | met | R12 sign-off | e5ea075 |
-| port registers within 50 ps of the mean clock latency | 0 outside | 0 outside, -28.9 to +32.4 ps (SS) | R12 final, own script | e5ea075 |
+| port registers within 50 ps of the mean clock latency | 0 outside | 195 outside at SS (+71.9 ps worst), 514 at FF on global-route parasitics; R12 routed 0 outside, -28.9 to +32.4 ps (SS) | R16 global route, R12 final, own script | 1e6b7fd, e5ea075 |
 | read slack from each macro to its read register | > 0, one cycle | +552.9 to +699.8 ps, every bank single-cycle | R12 final, own script | e5ea075 |
 | slew | <= 320 ps | 110 pins over at SS, worst 699 ps; capacitance over on 17 pins | R12 sign-off | e5ea075 |
 | clock-pin slew at TT | <= 60 ps | 107.9 ps, 61 of 16,995 pins over | R12 sign-off | e5ea075 |
@@ -110,8 +110,10 @@ Open (each stands in signoff/pending or the design review with its figure):
   `tex_ret_data[232]` stands 152 um from its pin, with -7.9 ps setup at SS and +2.3 ps
   hold at FF bought with three hold cells, because its clock leaf buffer takes 140 ps on a
   long wire (R12 routed: 39.3 um, +106.6 ps, -21.5 ps). Not yet on a routed database.
-- The port register clock arrivals, the hand-off views and the floorplan note on a final
-  database of the current RTL.
+- Port register clock arrivals: on R16's global-route database 195 port registers at SS
+  and 514 at FF lie more than 50 ps from the mean (worst +71.9 and +77.3 ps), behind the
+  gates of the texture queue entries and the texture write register; R12 had none.
+- The hand-off views and the floorplan note on a final database of the current RTL.
 - Release 1.0: no `make signoff` of the current RTL has finished (R16 was stopped in
   routing).
 - The cell count is well above the requirement's 50,000 (review W8); the corrected
