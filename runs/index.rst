@@ -160,7 +160,7 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - -0.3 placed
      - not routed
      - not routed
-     - 67,611 synthesized
+     - 69,794 synthesized
      - not recorded
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement

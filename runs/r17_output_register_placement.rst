@@ -17,7 +17,7 @@ router. It was not carried further.
    * - stage
      - result
    * - synthesis
-     - 67,611 cells (R16 64,687)
+     - 69,794 cells, 2,183 of them in the output register's module (R16 64,687)
    * - global placement and port move
      - 23 min, 8,289 cells moved beside their pins (R15 9,344)
    * - placement, ideal clock
