@@ -8,7 +8,7 @@ second. Rows F1 to F12 were found while the specification was written, by
 working pin counts, areas, budgets and hazards through it. Rows A1 to A13
 are the changes to the architecture made since, each for a failing case of
 a placed run, a timing estimate or the bench, and they were reviewed in the
-same way. Row M1 is the finding of the protocol models. Rows W1 to W15 are
+same way. Row M1 is the finding of the protocol models. Rows W1 to W16 are
 weaknesses found by reasoning and by the checks. The fixes are in the
 specification and the interface specification, except where a row says
 otherwise.
@@ -716,6 +716,44 @@ Weaknesses
      - assertion in ``qs_tex_request`` that every copy equals copy 0. A copy
        reset to the wrong entry fails it, and the queue's own bench, in
        every case. The queue's own bench and ``make test`` on the new RTL.
+       The copies were removed again by W16.
+
+   * - W16
+     - high
+     - With the pointer copies of W15, ``tex_req_data`` and ``tex_req_tag``
+       still come through one and-or level from the three entries
+       (3 x 512 flops). The placer keeps the entries near their sources
+       across the 332 um die (median x = 113 um, 90% within 206 um), so the
+       path from an entry through the and-or to its west pin carries 100 to
+       200 um of wire and misses the 320 ps output budget by about 200 ps
+       at placement. Moving all three entries to the pins congested the
+       west column in global routing, where 1,584 data nets entered a
+       column 100 um tall (R15).
+     - An output register drives ``tex_req_data`` and ``tex_req_tag``
+       directly and always holds the presented request, with two entries
+       behind it, so the queue keeps its three places and only 517 flops
+       sit at the pins. A request written into an empty queue, or at the
+       edge that takes the last one, goes straight into the output
+       register, so the port behaviour is unchanged. ``tex_req_ready`` is
+       the last select before the register's data inputs, between next
+       values for a transfer and for a hold that are built from registers
+       and the write ports. The register is a hierarchy of its own
+       (``qs_select_register``). Flat, with both next values kept as nets,
+       synthesis made the hold a load enable, and a trial mapping with the
+       flow's ABC script put the select four to five cells before the data
+       input. Kept apart, every bit maps to an AND2 and an AO21 on the
+       select. The 16 read pointer copies are removed, since the read
+       pointer now reaches only paths of a full cycle inside the block.
+     - The queue's own bench (9 cases) and ``make test`` on the new RTL:
+       passed, 520.6 operations and 262.5 requests per kilocycle and
+       latencies of 6 and 3 cycles as before. The queue's own bench on the
+       trial mapping: passed, with ``tex_req_tag`` never unknown after
+       reset. Assertions in
+       ``qs_tex_request`` that the pointers agree with the count and that
+       no request is written into a full queue. A read pointer that does
+       not step past a request moved straight into the output register
+       fails the first, and ``room_any`` held high fails the second.
+       Four-state check on the RTL: passed. Not yet placed.
 
 Runs
 ----
@@ -763,10 +801,9 @@ Runs
      - S2, F1, F2, A5, A12
      - passed
    * - coverage and mutants
-     - W2, W3, W9, W14
-     - passed: lines and branches 100%, mutants 29 of 30 (survivor 29, the
-       read enable of a bank 3 macro left on in a cycle that writes bank 3),
-       control mutants 19 of 20 (survivor 111, W2)
+     - W2, W3, W9, W14, W16
+     - passed: lines (419) and branches (159) 100%, mutants 30 of 30,
+       control mutants 20 of 20 with 2 proved equivalent
    * - protocol models
      - R1, S1, M1
      - passed

@@ -66,16 +66,14 @@ Pipeline
 --------
 
 Every input port goes straight into a register near its pin and every
-output comes straight from one, with five exceptions:
+output comes straight from one, with four exceptions:
 
 - ``alu_opd_ready`` reaches only the output stage: the clock-gate enables
   of the output and skid registers and their valid flags.
-- ``tex_req_ready`` reaches only the texture queue's read pointer, the port
-  copy of its valid and a pop flag, from which the count and the places in
-  use take the pop one edge later.
-- ``tex_req_data`` and ``tex_req_tag`` come from the queue's three entries
-  through one and-or level, selected by a copy of the read pointer for each
-  group of 32 pins.
+- ``tex_req_ready`` reaches only the texture queue: the last select before
+  its output register, its read pointer, the port copy of its valid and a
+  pop flag, from which the count and the places in use take the pop one edge
+  later.
 - ``alu_res_ctrl`` indexes the in-flight table as the result is taken, and
   the register beside the result register takes the entry's physical number
   and mask at the same edge (see ALU results).
@@ -268,9 +266,14 @@ Units
      - 512-bit return register, tag, mask, valid, 512-bit texture write
        register with bank, row and mask
    * - ``qs_tex_request``
-     - Three entries read onto ``tex_req_*`` through a registered
-       pointer, reservation counter.
-     - 3 x (512 bits, tag), count, write and read pointers, places used
+     - Output register on ``tex_req_*`` with two entries behind it,
+       reservation counter.
+     - output register (512 bits, tag), 2 x (512 bits, tag), count, write
+       and read pointers, places used
+   * - ``qs_select_register``
+     - Register whose next value is chosen by a late select, kept as a
+       hierarchy of its own through synthesis.
+     - the register
    * - ``qs_sram_256x128``
      - Wrapper of one ``fakeram_256x128``.
      - the macro
@@ -451,25 +454,41 @@ the age matrix, so the choice is not visible.
 Texture request queue
 ---------------------
 
-The queue holds three requests in three entries of data and tag. They are
-written at a write pointer and read through a read pointer, both one-hot
-registers, and ``tex_req_data`` and ``tex_req_tag`` come from the entry
-that the read pointer selects. The read pointer is held in 16 equal copies,
-one for each group of 32 data pins, and the first copy also selects the
-tag, so that no pointer flop drives more than 37 multiplexers. It has two
-write ports. Port A takes the
-lane-3 read of a sample or a sample drained from its collector, never both
-in one cycle. Port B takes a coordinate result from the result register,
-into the entry after port A's when both write in one cycle. An entry is
-written only while it is free, so a request stays unchanged while it is
-presented. A request written at an edge is presented from that edge on when
-the queue was empty or its last request was taken at the same edge.
+The queue holds three requests: the one presented, in an output register
+that drives ``tex_req_data`` and ``tex_req_tag`` directly, and up to two
+behind it in entries of data and tag. The output register counts as one of
+the three places, so the reservation rules and the throughput are those of a
+three-place queue. Only the 517 flops of the output register need to sit at
+the west pins, and the entries can stay inward, near their sources.
 
-A transfer advances the read pointer copies and nothing else. ``tex_req_ready``
-selects between the next values of the read pointer and of the port copy
-of the valid for a pop and for a hold, each built from registers. The
-count of requests takes the pop one edge later, from a pop flag, as the
-places in use do.
+The entries are written at a write pointer and read through a read pointer,
+each one bit. Port A takes the lane-3 read of a sample or a sample drained
+from its collector, never both in one cycle. Port B takes a coordinate
+result from the result register, behind port A's request when both write in
+one cycle. The first request written into an empty queue goes straight into
+the output register, and every other one takes an entry. An entry is written
+only while it is free, and the output register changes only when it is
+empty or its request is taken, so a request stays unchanged while it is
+presented.
+A request written at an edge is presented from that edge on when the queue
+was empty or its last request was taken at the same edge.
+
+At a transfer the output register takes the request in the entry at the
+read pointer, or, when no entry holds one, the first request written at the
+same edge. That request was also written into an entry, and the read pointer
+steps past it, so the entry enables never depend on ``tex_req_ready``. The
+next values of the output register for a transfer and for a hold are built
+from registers and the write ports, and ``tex_req_ready`` selects between
+them last. The register is a hierarchy of its own (``qs_select_register``)
+because flat synthesis turned the hold into a load enable and, in a trial
+mapping with the flow's ABC script, put the select four to five cells ahead
+of the data input, even with both next values kept as nets. It has no clock
+gate, since an enable from the pin would have less time than the data input.
+Besides that select, ``tex_req_ready`` reaches the read pointer, the port copy of
+the valid and a pop flag. The count of requests takes the pop one edge
+later, from the pop flag, as the places in use do. Assertions in
+``qs_tex_request`` check the two pointers against the count and that no
+request is written into a full queue.
 
 A counter holds the places in use plus those reserved. A lane-3 grant and
 the dispatch of a sample or coordinate bundle each reserve one place. Lane 3
@@ -733,8 +752,9 @@ pin then arrived 120 to 230 ps before its registers and left the enable path
 that much less time. With 32 the tree below a gate is one level. Their test
 enable is ``scan_en``. No enable comes from an input port with a budget of
 more than 400 ps. The texture return data is taken every cycle, and the
-queue entries are enabled from their write pointer and the write valids
-alone.
+queue entries are enabled from their write pointer, the write valids and the
+count alone. The queue's output register has no gate, because
+``tex_req_ready`` chooses its next value.
 
 .. list-table::
    :header-rows: 1
@@ -769,12 +789,12 @@ alone.
      - 16
    * - queue entries
      - ``qs_tex_request``
-     - 48
-     - 48
+     - 32
+     - 32
    * - total
      -
-     - 432
-     - 480
+     - 416
+     - 464
 
 The tree is built from ``clk`` at the middle of the south edge with
 BUFx12f in LVT, its wires estimated on M5 and routed on M4 to M7. The builder
@@ -804,9 +824,9 @@ Reset
 and control state is reset while ``rst_q`` is low. The configuration table
 resets to count 0 and base 0, and every tag, entry, collector, credit and
 queue place to free. The output register's control (``alu_opd_ctrl``) and
-the queue entries' tags are reset to 0 as well, so that no control output is
-unknown after reset. The other datapath registers and the SRAMs are not
-reset. No transfer happens at an edge at which ``rst_n`` is low or was low
+the tag of the queue's output register are reset to 0 as well, so that no
+control output is unknown after reset. The other datapath registers and the
+SRAMs are not reset. No transfer happens at an edge at which ``rst_n`` is low or was low
 at the edge before, as the interface specification states in its section
 Reset. The reset reaches the ports through the gates below, and the first
 three are the only combinational paths from an input to an output.
@@ -1168,14 +1188,18 @@ its clock.
    * - ``alu_res_ctrl`` to the entry lookup register
      - 543 ps
      - a 12:1 select of 14 bits
-   * - ``tex_req_ready`` to the queue's read pointer, port valid and pop
-       flag
+   * - ``tex_req_ready`` to the select of the queue's output register, its
+       read pointer, port valid and pop flag
      - (1,000 - 650 - 30) / 1.05 = 305 ps
-     - the west column under the pins, and the last select
-   * - queue entries to ``tex_req_data`` and ``tex_req_tag``
+     - a buffer tree to 517 selects along the 100 um of request pins, and
+       the select
+   * - queue output register to ``tex_req_data`` and ``tex_req_tag``
      - 305 ps
-     - clock to output, one AND-OR on the read pointer and the wire to the
-       west pins
+     - clock to output and the wire to the west pins
+   * - queue entries and write ports to the queue's output register
+     - 924 ps
+     - the entry and write selects, 100 to 200 um of wire from the entries
+       and up to 450 um from the result register
    * - ``tex_ret_*`` pins to return register
      - 305 ps
      - buffers only
@@ -1413,4 +1437,6 @@ The current RTL adds 54 flops at C = 2: 14 for the entry lookup in
 36 for the one-hot entry waits in ``qs_decode``. The scoreboard holds the
 physical number of every tag and entry, about 440 flops more than a table
 of quad and index alone. A third collector adds about 1,680 flops and
-12 gates.
+12 gates. The texture request queue with its output register holds 1,559
+flops and 32 gates, 49 flops and 16 gates fewer than three entries with 16
+read pointer copies.

@@ -26,32 +26,46 @@ module qs_tex_request (
   output logic                room_two
 );
 
-  logic [2:0][511:0]  entry_data;
-  logic [2:0][4:0]    entry_tag;
-  logic [2:0]         entry_write;
-  logic [2:0]         entry_take_a;
-  logic [2:0]         write_select;
-  logic [2:0]         write_next;
-  // one copy of the read pointer for each group of request pins; copy 0 serves the tag pins too
-  localparam int PIN_GROUPS = 16;
-  localparam int GROUP_BITS = 512 / PIN_GROUPS;
-  logic [PIN_GROUPS-1:0][2:0] read_copy;   // the read pointer, one-hot
-  logic [PIN_GROUPS-1:0][2:0] read_copy_pop;
+  logic [511:0]       port_data;
+  logic [4:0]         port_tag;
+  logic [511:0]       data_pop;
+  logic [511:0]       data_hold;
+  logic [4:0]         tag_pop;
+  logic [4:0]         tag_hold;
   logic               valid_port;
   logic               valid_hold;
   logic               valid_pop;
   logic               valid_next;
 
+  logic [1:0][511:0]  entry_data;
+  logic [1:0][4:0]    entry_tag;
+  logic [1:0]         entry_write;
+  logic [1:0]         entry_take_a;
+  logic               write_pointer;
+  logic               write_next;
+  logic               read_pointer;
+  logic               read_pop;
+  logic               read_advance;
+  logic [511:0]       waiting_data;
+  logic [4:0]         waiting_tag;
+
   logic               a_valid;
   logic [4:0]         a_tag;
   logic [511:0]       a_data;
+  logic [4:0]         first_tag;
+  logic [511:0]       first_data;
   logic               any_write;
-  logic               both_write;
+  logic               load_first;
+  logic               store_a;
+  logic               store_b;
+  logic               store_any;
+  logic               store_two;
   logic [1:0]         writes;
   logic [1:0]         count;
   logic [1:0]         count_base;
   logic [1:0]         count_in;
   logic               pending;
+  logic               waiting;
   logic               popping;
   logic               popped;
   logic [1:0]         used;
@@ -63,44 +77,25 @@ module qs_tex_request (
   // registered reset, so that only rst_n itself reaches the pin through the gate; a gate shared with the pop
   // logic was placed with the queue control, 120 um from the pin.
   assign tex_req_valid = valid_port & port_reset_n;
-
-  // one and-or level from the entries to the pins
-  // Each group of 32 request pins takes its selects from a read pointer copy of its own, so that no pointer flop
-  // drives more than 37 multiplexers and each copy can sit beside its group of pins. The copies advance together
-  // and equal one another, which the assertion below checks in every simulation.
-  for (genvar g = 0; g < PIN_GROUPS; g++) begin : g_pin_group
-    assign tex_req_data[g * GROUP_BITS +: GROUP_BITS] =
-      ({GROUP_BITS{read_copy[g][0]}} & entry_data[0][g * GROUP_BITS +: GROUP_BITS]) |
-      ({GROUP_BITS{read_copy[g][1]}} & entry_data[1][g * GROUP_BITS +: GROUP_BITS]) |
-      ({GROUP_BITS{read_copy[g][2]}} & entry_data[2][g * GROUP_BITS +: GROUP_BITS]);
-  end
-  assign tex_req_tag = ({5{read_copy[0][0]}} & entry_tag[0]) | ({5{read_copy[0][1]}} & entry_tag[1]) |
-                       ({5{read_copy[0][2]}} & entry_tag[2]);
+  assign tex_req_data = port_data;
+  assign tex_req_tag = port_tag;
 
   // write port a carries lane 3 or a dependent sample, never both
   assign a_valid = lane_valid | disp_valid;
   assign a_tag = lane_valid ? lane_tag : disp_tag;
   assign a_data = lane_valid ? lane_data : disp_data;
-
-  // port a writes at the write pointer, port b at the entry after any write of port a
+  assign first_tag = a_valid ? a_tag : coord_tag;
+  assign first_data = a_valid ? a_data : coord_data;
   assign any_write = a_valid | coord_valid;
-  assign both_write = a_valid & coord_valid;
   assign writes = {1'b0, a_valid} + {1'b0, coord_valid};
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      entry_take_a[i] = a_valid & write_select[i];
-      entry_write[i] = (any_write & write_select[i]) | (both_write & write_select[(i + 2) % 3]);
-      write_next[i] = both_write ? write_select[(i + 1) % 3] : (any_write ? write_select[(i + 2) % 3] : write_select[i]);
-    end
-  end
-
-  // The count takes the pop one edge later, from popped, so that tex_req_ready reaches only the read pointer
-  // copies, valid_port and popped. Writes never need the entry being popped, because the places in use also count it
-  // until the cycle after the pop.
+  // The count takes the pop one edge later, from popped, so that tex_req_ready reaches only the output register,
+  // the read pointer, valid_port and popped. Writes never need the place being popped, because the places in use
+  // also count it until the cycle after the pop.
   assign count = count_base - {1'b0, popped};
   assign count_in = count + writes;
   assign pending = count != 2'd0;
+  assign waiting = count[1];
   assign popping = pending & port_enable;
 
   // valid for both outcomes of tex_req_ready, which selects last
@@ -121,28 +116,6 @@ module qs_tex_request (
     end
   end
 
-  // Each copy advances from its own value, so that synthesis keeps it as a register of its own.
-  for (genvar g = 0; g < PIN_GROUPS; g++) begin : g_read_copy
-    assign read_copy_pop[g] = popping ? {read_copy[g][1:0], read_copy[g][2]} : read_copy[g];
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        read_copy[g] <= 3'b001;
-      end else begin
-        read_copy[g] <= tex_req_ready ? read_copy_pop[g] : read_copy[g];
-      end
-    end
-  end
-
-  // every copy equals copy 0
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      for (int g = 0; g < PIN_GROUPS; g++) begin
-        assert (read_copy[g] == read_copy[0]) else $error("tex_request: read pointer copy %0d differs", g);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     valid_port <= valid_next & reset_n & port_reset_n;
   end
@@ -150,11 +123,9 @@ module qs_tex_request (
   // bookkeeping as if nothing were popped
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_select <= 3'b001;
       count_base <= 2'd0;
       used_base <= 2'd0;
     end else begin
-      write_select <= write_next;
       count_base <= count_in;
       used_base <= used_next;
     end
@@ -163,10 +134,36 @@ module qs_tex_request (
   assign room_any = used != 2'd3;
   assign room_two = ~used[1];
 
+  // writes into the entries
+  // The first write into an empty queue goes to the output register alone. Every other write takes an entry,
+  // port a's ahead of port b's, even when the request ahead of it leaves at the same edge.
+  assign store_a = a_valid & pending;
+  assign store_b = coord_valid & (pending | a_valid);
+  assign store_any = store_a | store_b;
+  assign store_two = store_a & store_b;
+  assign entry_write[0] = store_any & (~write_pointer | store_two);
+  assign entry_write[1] = store_any & (write_pointer | store_two);
+  assign entry_take_a[0] = store_a & ~write_pointer;
+  assign entry_take_a[1] = store_a & write_pointer;
+  assign write_next = write_pointer ^ store_a ^ store_b;
+
+  // A pop moves the waiting request into the output register. A request written at the edge of the last pop goes
+  // there straight from its write port, and the read pointer steps past the entry that it also took.
+  assign read_advance = popping & (waiting | any_write);
+  assign read_pop = read_pointer ^ read_advance;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+    end else begin
+      write_pointer <= write_next;
+      read_pointer <= tex_req_ready ? read_pop : read_pointer;
+    end
+  end
+
   // entries
-  // An entry is written only while free, so it holds still while presented. The tags are reset so that
-  // tex_req_tag is known after reset.
-  for (genvar i = 0; i < 3; i++) begin : g_entry
+  for (genvar i = 0; i < 2; i++) begin : g_entry
     qs_gated_register #(
       .WIDTH (512)
     ) u_data (
@@ -178,11 +175,41 @@ module qs_tex_request (
     );
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        entry_tag[i] <= 5'd0;
-      end else if (entry_write[i]) begin
+      if (entry_write[i]) begin
         entry_tag[i] <= entry_take_a[i] ? a_tag : coord_tag;
       end
+    end
+  end
+
+  assign waiting_data = read_pointer ? entry_data[1] : entry_data[0];
+  assign waiting_tag = read_pointer ? entry_tag[1] : entry_tag[0];
+
+  // output register
+  // tex_req_ready selects last, between two next values built from registers and the write ports. The register
+  // is a hierarchy of its own, because flat synthesis turned the hold into a load enable and mapped the select up
+  // to five cells before the data input, even with both next values kept as nets. It has no clock gate, since an
+  // enable from the pin would have less time than the data input.
+  assign load_first = ~pending & any_write;
+  assign data_pop = waiting ? waiting_data : (any_write ? first_data : port_data);
+  assign data_hold = load_first ? first_data : port_data;
+  assign tag_pop = reset_n ? (waiting ? waiting_tag : (any_write ? first_tag : port_tag)) : 5'd0;
+  assign tag_hold = reset_n ? (load_first ? first_tag : port_tag) : 5'd0;
+
+  qs_select_register #(
+    .WIDTH (517)
+  ) u_port (
+    .clk    (clk),
+    .select (tex_req_ready),
+    .d_one  ({tag_pop, data_pop}),
+    .d_zero ({tag_hold, data_hold}),
+    .q      ({port_tag, port_data})
+  );
+
+  // the pointers against the count, which takes each pop one edge later
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert ((read_pointer != write_pointer) == (count == 2'd2)) else $error("tex_request: pointers off the count");
+      assert ({1'b0, count} + {1'b0, writes} <= 3'd3) else $error("tex_request: write into a full queue");
     end
   end
 

@@ -8,7 +8,8 @@ work=${2:-$root/build/tex_request}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
 
-for file in "$rtl" "$root/rtl/qs_gated_register.sv" "$root/rtl/qs_clock_gate.sv" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"; do
+for file in "$rtl" "$root/rtl/qs_select_register.sv" "$root/rtl/qs_gated_register.sv" "$root/rtl/qs_clock_gate.sv" \
+  "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"; do
   if [[ ! -f $file ]]; then
     echo "tex-request: $file not found" >&2
     exit 2
@@ -16,8 +17,8 @@ for file in "$rtl" "$root/rtl/qs_gated_register.sv" "$root/rtl/qs_clock_gate.sv"
 done
 
 iverilog -g2012 -o "$work/tex_request.vvp" -s tex_request_tb "$root/tests/tex_request/tex_request_tb.sv" "$rtl" \
-  "$root/rtl/qs_gated_register.sv" "$root/rtl/qs_clock_gate.sv" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-  > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 2; }
+  "$root/rtl/qs_select_register.sv" "$root/rtl/qs_gated_register.sv" "$root/rtl/qs_clock_gate.sv" \
+  "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 2; }
 
 status=0
 for test in full_empty back_to_back last_transfer ready_toggle reset after_reset random one_free_place producers; do
