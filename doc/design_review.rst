@@ -8,7 +8,7 @@ second. Rows F1 to F12 were found while the specification was written, by
 working pin counts, areas, budgets and hazards through it. Rows A1 to A13
 are the changes to the architecture made since, each for a failing case of
 a placed run, a timing estimate or the bench, and they were reviewed in the
-same way. Row M1 is the finding of the protocol models. Rows W1 to W16 are
+same way. Row M1 is the finding of the protocol models. Rows W1 to W17 are
 weaknesses found by reasoning and by the checks. The fixes are in the
 specification and the interface specification, except where a row says
 otherwise.
@@ -755,6 +755,40 @@ Weaknesses
        fails the first, and ``room_any`` held high fails the second.
        Four-state check on the RTL: passed. Not yet placed.
 
+   * - W17
+     - low
+     - The output register of W16 took its value for a transfer whenever
+       ``tex_req_ready`` was high, also in a cycle in which the queue does
+       not pop because its port is disabled (``port_enable`` low,
+       ``reset_n`` high). The read pointer and the count stayed. At the
+       unit, requests A and B are written on ports A and B into an empty
+       queue with ready low, so that A goes to the output register and B to
+       entry 0. After one more cycle with ready low, a cycle follows with
+       ``port_enable`` and ``port_reset_n`` low, ``reset_n`` high and ready
+       high, and the register takes B. With the enables high again, B is
+       presented and transferred twice, and A is lost. In ``quickstep_rf``
+       that cycle is the first cycle of a reset (``rst_n`` low, ``rst_q``
+       high), and the reset that follows empties the queue, so the block
+       never shows the fault.
+     - The value for a transfer takes the waiting entry only when the queue
+       pops, and a request from the write ports only when it pops or is
+       empty. Otherwise it is the presented request, as for a hold. The pop
+       enters the selects of that value, so ``tex_req_ready`` remains the
+       last select before the register, with no logic level added. An
+       assertion in ``qs_tex_request`` also checks that ``tex_req_valid`` is
+       high only while ``reset_n`` and ``port_enable`` are high. At the top
+       level this holds through the derivation of the reset, so only the
+       unit can reach it.
+     - Case ``port_enable_low`` of the queue's own bench: the case above,
+       then none to three requests queued, with and without a write in the
+       disabled cycle, each request transferred exactly once and in order.
+       It failed on the RTL before the fix (request 1 replaced by
+       request 2, request 2 delivered twice, request 1 never delivered) and
+       passes after it, with the other 9 cases. The assertion fails in the
+       reset case on a copy of the queue whose ``tex_req_valid`` is not
+       gated by ``port_reset_n``. ``make test`` on the new RTL: passed,
+       with the figures of W16.
+
 Runs
 ----
 
@@ -801,9 +835,12 @@ Runs
      - S2, F1, F2, A5, A12
      - passed
    * - coverage and mutants
-     - W2, W3, W9, W14, W16
-     - passed: lines (419) and branches (159) 100%, mutants 30 of 30,
+     - W2, W3, W9, W14, W16, W17
+     - passed: lines (419) and branches (160) 100%, mutants 30 of 30,
        control mutants 20 of 20 with 2 proved equivalent
+   * - queue's own bench, 10 cases
+     - W15, W16, W17
+     - passed
    * - protocol models
      - R1, S1, M1
      - passed

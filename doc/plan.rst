@@ -467,9 +467,9 @@ from its collector, never both in one cycle. Port B takes a coordinate
 result from the result register, behind port A's request when both write in
 one cycle. The first request written into an empty queue goes straight into
 the output register, and every other one takes an entry. An entry is written
-only while it is free, and the output register changes only when it is
-empty or its request is taken, so a request stays unchanged while it is
-presented.
+only while it is free. The output register changes only when it is empty or
+its request leaves in a transfer, never on ``tex_req_ready`` alone, so a
+request stays unchanged while it is presented.
 A request written at an edge is presented from that edge on when the queue
 was empty or its last request was taken at the same edge.
 
@@ -479,7 +479,14 @@ same edge. That request was also written into an entry, and the read pointer
 steps past it, so the entry enables never depend on ``tex_req_ready``. The
 next values of the output register for a transfer and for a hold are built
 from registers and the write ports, and ``tex_req_ready`` selects between
-them last. The register is a hierarchy of its own (``qs_select_register``)
+them last. The queue pops only while it holds a request and its port is
+enabled (``rst_n`` and ``rst_q`` high). In a cycle without a pop the next
+value for a transfer equals the one for a hold, because ``tex_req_ready``
+can be high while the port is disabled, as in the first cycle of a reset,
+and the read pointer and the count then stay. The pop enters the selects
+of the transfer value ahead of ``tex_req_ready``, which remains the last
+select.
+The register is a hierarchy of its own (``qs_select_register``)
 because flat synthesis turned the hold into a load enable and, in a trial
 mapping with the flow's ABC script, put the select four to five cells ahead
 of the data input, even with both next values kept as nets. It has no clock
@@ -487,8 +494,9 @@ gate, since an enable from the pin would have less time than the data input.
 Besides that select, ``tex_req_ready`` reaches the read pointer, the port copy of
 the valid and a pop flag. The count of requests takes the pop one edge
 later, from the pop flag, as the places in use do. Assertions in
-``qs_tex_request`` check the two pointers against the count and that no
-request is written into a full queue.
+``qs_tex_request`` check the two pointers against the count, that no
+request is written into a full queue, and that ``tex_req_valid`` is high
+only while the queue is out of reset and its port is enabled.
 
 A counter holds the places in use plus those reserved. A lane-3 grant and
 the dispatch of a sample or coordinate bundle each reserve one place. Lane 3

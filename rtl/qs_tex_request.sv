@@ -56,6 +56,8 @@ module qs_tex_request (
   logic [511:0]       first_data;
   logic               any_write;
   logic               load_first;
+  logic               take_waiting;
+  logic               take_first;
   logic               store_a;
   logic               store_b;
   logic               store_any;
@@ -188,11 +190,14 @@ module qs_tex_request (
   // tex_req_ready selects last, between two next values built from registers and the write ports. The register
   // is a hierarchy of its own, because flat synthesis turned the hold into a load enable and mapped the select up
   // to five cells before the data input, even with both next values kept as nets. It has no clock gate, since an
-  // enable from the pin would have less time than the data input.
+  // enable from the pin would have less time than the data input. The transfer value equals the hold value
+  // unless the queue pops, because tex_req_ready can be high while port_enable is low and the pointers stay.
   assign load_first = ~pending & any_write;
-  assign data_pop = waiting ? waiting_data : (any_write ? first_data : port_data);
+  assign take_waiting = waiting & popping;
+  assign take_first = any_write & (popping | ~pending);
+  assign data_pop = take_waiting ? waiting_data : (take_first ? first_data : port_data);
   assign data_hold = load_first ? first_data : port_data;
-  assign tag_pop = reset_n ? (waiting ? waiting_tag : (any_write ? first_tag : port_tag)) : 5'd0;
+  assign tag_pop = reset_n ? (take_waiting ? waiting_tag : (take_first ? first_tag : port_tag)) : 5'd0;
   assign tag_hold = reset_n ? (load_first ? first_tag : port_tag) : 5'd0;
 
   qs_select_register #(
@@ -205,11 +210,15 @@ module qs_tex_request (
     .q      ({port_tag, port_data})
   );
 
-  // the pointers against the count, which takes each pop one edge later
+  // the pointers against the count, which takes each pop one edge later, and no request presented unless the
+  // queue can pop
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert ((read_pointer != write_pointer) == (count == 2'd2)) else $error("tex_request: pointers off the count");
       assert ({1'b0, count} + {1'b0, writes} <= 3'd3) else $error("tex_request: write into a full queue");
+    end
+    if (tex_req_valid) begin
+      assert (reset_n && port_enable) else $error("tex_request: request presented while the queue cannot pop");
     end
   end
 

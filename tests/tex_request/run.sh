@@ -21,7 +21,8 @@ iverilog -g2012 -o "$work/tex_request.vvp" -s tex_request_tb "$root/tests/tex_re
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 2; }
 
 status=0
-for test in full_empty back_to_back last_transfer ready_toggle reset after_reset random one_free_place producers; do
+for test in full_empty back_to_back last_transfer ready_toggle reset after_reset random one_free_place producers \
+  port_enable_low; do
   vvp -n "$work/tex_request.vvp" +test=$test +seed=${SEED:-1} > "$work/$test.log" 2>&1 || status=1
   if ! grep -q "^PASS $test" "$work/$test.log"; then
     status=1

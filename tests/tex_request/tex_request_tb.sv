@@ -10,13 +10,24 @@ module tex_request_tb;
   logic rst_q;
   logic reset_n;
   logic port_enable;
+  logic port_reset_n;
 
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
   end
 
+  // port_off takes port_enable and port_reset_n low with reset_n high, as in the first cycle of a reset, but
+  // without the reset that follows at the top level
+  logic port_off = 1'b0;
+  logic port_reset_q;
+
   assign reset_n = rst_q;
-  assign port_enable = rst_n & rst_q;
+  assign port_enable = rst_n & rst_q & ~port_off;
+  assign port_reset_n = rst_n & ~port_off;
+
+  always_ff @(posedge clk) begin
+    port_reset_q <= port_reset_n;
+  end
 
   logic          tex_req_valid;
   logic          tex_req_ready = 1'b0;
@@ -40,7 +51,7 @@ module tex_request_tb;
     .clk           (clk),
     .reset_n       (reset_n),
     .port_enable   (port_enable),
-    .port_reset_n  (rst_n),
+    .port_reset_n  (port_reset_n),
     .scan_en       (1'b0),
     .tex_req_valid (tex_req_valid),
     .tex_req_ready (tex_req_ready),
@@ -63,6 +74,7 @@ module tex_request_tb;
 
   // requests of the next cycle, set by the test before each step
   logic  next_rst_n;
+  logic  next_port_off;
   logic  next_ready;
   logic  next_reserve_lane;
   logic  next_reserve_alu;
@@ -86,6 +98,8 @@ module tex_request_tb;
   logic          last_normal;
   logic [511:0]  last_data;
   logic [4:0]    last_tag;
+  logic [511:0]  held_data;
+  logic [4:0]    held_tag;
   string         test;
   logic          auto;
   int            auto_ready;
@@ -261,6 +275,7 @@ module tex_request_tb;
     end
     legal_inputs();
     rst_n = next_rst_n;
+    port_off = next_port_off;
     tex_req_ready = next_ready;
     reserve_lane = next_reserve_lane;
     reserve_alu = next_reserve_alu;
@@ -284,9 +299,9 @@ module tex_request_tb;
     end
 
     @(negedge clk);
-    normal = rst_n && rst_q;
+    normal = port_reset_n && port_reset_q;
 
-    // port held off while rst_n is low or was low at the edge before
+    // port held off while port_reset_n is low or was low at the edge before
     if (!normal && tex_req_valid !== 1'b0) begin
       fail("tex_req_valid high in a reset cycle");
     end
@@ -395,6 +410,7 @@ module tex_request_tb;
     next_lane = 1'b0;
     next_disp = 1'b0;
     next_coord = 1'b0;
+    next_port_off = 1'b0;
   endtask
 
   task automatic idle(int cycles);
@@ -489,6 +505,7 @@ module tex_request_tb;
     last_ready = 1'b0;
     last_normal = 1'b0;
     next_rst_n = 1'b0;
+    next_port_off = 1'b0;
     next_ready = 1'b0;
     next_reserve_lane = 1'b0;
     next_reserve_alu = 1'b0;
@@ -756,6 +773,53 @@ module tex_request_tb;
         if (covered[i] == 0) begin
           $display("FAIL %s: never reached: %s", test, cover_name[i]);
           errors++;
+        end
+      end
+    end else if (test == "port_enable_low") begin
+      check_order = 1'b1;
+
+      // port a and port b into an empty queue, the port disabled for a cycle with ready high, then held
+      next_reserve_alu = 1'b1;
+      next_reserve_lane = 1'b1;
+      step();
+      next_lane = 1'b1;
+      next_coord = 1'b1;
+      step();
+      step();
+      held_data = tex_req_data;
+      held_tag = tex_req_tag;
+      next_ready = 1'b1;
+      next_port_off = 1'b1;
+      step();
+      next_ready = 1'b0;
+      step();
+      if (tex_req_data !== held_data || tex_req_tag !== held_tag) begin
+        fail($sformatf("request %0d replaced by %0d over the cycle with the port disabled", held_data[31:0],
+                       tex_req_data[31:0]));
+      end
+      drain();
+
+      // none to three queued, with and without a write in the cycle with the port disabled
+      for (int queued = 0; queued <= 3; queued++) begin
+        for (int write = 0; write < 2; write++) begin
+          if (queued + write > 0 && queued + write <= 3) begin
+            fill(queued);
+            next_reserve_alu = write;
+            step();
+            held_data = tex_req_data;
+            held_tag = tex_req_tag;
+            next_ready = 1'b1;
+            next_port_off = 1'b1;
+            next_coord = write;
+            step();
+            next_ready = 1'b0;
+            step();
+            if (queued > 0 && (tex_req_data !== held_data || tex_req_tag !== held_tag)) begin
+              fail($sformatf("request %0d replaced by %0d over the cycle with the port disabled", held_data[31:0],
+                             tex_req_data[31:0]));
+            end
+            drain();
+          end
         end
       end
     end else if (test == "random") begin
