@@ -1,6 +1,9 @@
 # The move of the port registers and their cones to the pins (port_registers.tcl) stacked the texture queue's
 # entries into the west column and left global routing with overflow there (run R15); it runs only with PORT_MOVE=1.
-if {[info exists ::env(PORT_MOVE)] && $::env(PORT_MOVE)} {
+# PORT_MOVE=outputs moves the output registers alone, with their selects (output_registers.tcl).
+if {[info exists ::env(PORT_MOVE)] && $::env(PORT_MOVE) eq "outputs"} {
+  source [file join [file dirname [info script]] output_registers.tcl]
+} elseif {[info exists ::env(PORT_MOVE)] && $::env(PORT_MOVE) eq "1"} {
   source [file join [file dirname [info script]] port_registers.tcl]
 }
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -1,0 +1,114 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+# output registers beside their pins
+# Each output's last register is found from its pin backwards through the buffers and inverters that the placer
+# put in between, however many. The register moves to its pin with those cells and with the gates in front of its
+# data input that serve it alone, so that the long wire lies before the register, where the path has a whole cycle,
+# and not after it, where the port leaves 320 ps. Input registers stay where the placer put them: moved to the pins
+# in run R17, the texture return register took its forwarding paths to the collectors across the die.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc output_is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_signal_inputs {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# a gate that drives one input of the given cell and nothing else
+proc output_own_driver {net load} {
+  set driver [output_driver $net]
+  if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master getType] eq "BLOCK" || $inst eq $load} {
+    return NULL
+  }
+  return $inst
+}
+
+set moved 0
+set registers 0
+set taken [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(tex|alu|op)_} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+
+  # back to the register
+  set cells {}
+  set register NULL
+  for {set level 0} {$level < 16} {incr level} {
+    set driver [output_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      set register $inst
+      break
+    }
+    if {![output_is_buffer $inst]} break
+    lappend cells $inst
+    set net [lindex [output_signal_inputs $inst] 0]
+  }
+  if {$register eq "NULL"} continue
+  incr registers
+
+  # gates in front of the data input, two deep
+  set data_net [[$register findITerm D] getNet]
+  set front [output_own_driver $data_net $register]
+  if {$front ne "NULL"} {
+    lappend cells $front
+    foreach input [output_signal_inputs $front] {
+      set gate [output_own_driver $input $front]
+      if {$gate ne "NULL"} {
+        lappend cells $gate
+      }
+    }
+  }
+  lappend cells $register
+
+  # pin centre, then inwards one cell pitch for each cell already placed there
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  foreach inst $cells {
+    set key [format "%.1f %.1f" $x $y]
+    set k [expr {[dict exists $taken $key] ? [dict get $taken $key] : 0}]
+    dict set taken $key [expr {$k + 1}]
+    set inset [expr {1.0 + $k * 1.4}]
+    if {$x < $::floorplan::core_left} {
+      set target_x [expr {$::floorplan::core_left + $inset}]
+      set target_y $y
+    } elseif {$y > $::floorplan::core_top} {
+      set target_x $x
+      set target_y [expr {$::floorplan::core_top - $inset / 2.0}]
+    } else {
+      set target_x $x
+      set target_y [expr {$::floorplan::core_bottom + $inset / 2.0}]
+    }
+    $inst setLocation [expr {round($target_x * $dbu)}] [expr {round($target_y * $dbu)}]
+    incr moved
+  }
+}
+puts "output registers: $registers found, $moved cells moved beside their pins"
