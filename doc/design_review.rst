@@ -753,7 +753,11 @@ Weaknesses
        no request is written into a full queue. A read pointer that does
        not step past a request moved straight into the output register
        fails the first, and ``room_any`` held high fails the second.
-       Four-state check on the RTL: passed. Not yet placed.
+       Four-state check on the RTL: passed. Placed in runs R17 and R18:
+       with the output registers and their selects moved to the pins
+       (R18), no ``tex_req_data`` output fails at placement, and every
+       miss lies on the ``tex_req_ready`` tree to the 517 selects. Not yet
+       routed.
 
    * - W17
      - low

@@ -6,8 +6,8 @@ banks. It collects up to three 512-bit sources for each decoded operation and ha
 to the ALU on a 1,536-bit bus, writes ALU results and out-of-order texture returns back,
 sends texture coordinates to the shared texture unit, and forwards results and returned
 texels to the operations that wait for them. It is one flat block in ASAP7 at 1.0 GHz with
-`COLLECTORS` = 2 operand collectors: 64,687 cells after synthesis, 16,952 flops (run R16,
-commit 1e6b7fd).
+`COLLECTORS` = 2 operand collectors: 69,816 cells after synthesis at the current RTL
+(run R18, RTL of f80bb5e), and 64,687 at the RTL of run R16 (1e6b7fd).
 
 ![Routed layout, run R12](doc/images/routed_r12.png)
 
@@ -21,28 +21,34 @@ later run has reached a routed database.
 The design is **not signed off**, and release 1.0 has not been made. The last complete
 `make signoff`, run R12 at commit e5ea075 on the frozen RTL, ended in SIGNOFF OPEN with
 routing, drc, lvs, slack, clocks and electrical open (runs/r12_make_signoff_with_eco.rst).
-Run R16 is `make signoff` from a clean checkout at commit 1e6b7fd, the RTL with the
-changes listed below. It passed placement, the clock tree and global routing without
-overflow, and its figures below are those of the stages it reached
-(runs/r16_release_run.rst). It was stopped in the router's second pass, since the route,
-ECO and sign-off could not end in the time left; no detailed-route, ECO, DRC, LVS or
-sign-off figure of the current RTL exists.
+Run R16 is `make signoff` from a clean checkout at commit 1e6b7fd. It passed placement,
+the clock tree and global routing without overflow, and was stopped in the router's
+second pass, since the route, ECO and sign-off could not end in the time left
+(runs/r16_release_run.rst). No detailed-route, ECO, DRC, LVS or sign-off figure of an RTL
+after the freeze exists.
 
-Bench, coverage and mutant figures come from `make test` at 1e6b7fd. Routed and sign-off
-figures are still R12's, on the frozen RTL, and say so.
+The RTL on this branch is newer than R16's: the texture request queue has an output
+register at its pins (review W16, W17). It passes `make test` with the same bench figures,
+and runs R17 to R19 placed it (runs/r17_output_register_placement.rst,
+runs/r18_output_registers_at_pins.rst); it has not been routed.
+
+Bench, coverage and mutant figures come from `make test`, at 1e6b7fd (R16's RTL) and at
+f80bb5e (the current RTL, run in the worktree of that commit), which gave the same bench
+figures. Layout figures name their run. Routed and sign-off figures are still R12's, on
+the frozen RTL.
 
 | target | limit | result | run | commit |
 | --- | --- | --- | --- | --- |
-| operations per kilocycle, workload at ALU latency 6 | >= 500 | 520.6 | make test, bench workload | 1e6b7fd |
-| texture requests per kilocycle | >= 250 | 262.5 | make test, bench workload | 1e6b7fd |
-| texture returns per kilocycle | >= 250 | 256.0 | make test, bench workload | 1e6b7fd |
-| operation latency, every bank | <= 6 cycles | 6 (each bank 6) | make test, bench latency | 1e6b7fd |
-| texture return latency | <= 4 cycles | 3 (each bank 3) | make test, bench latency | 1e6b7fd |
-| mutants caught | 85%, control 70% | 29 of 30, 20 of 20 | make test | 1e6b7fd |
-| line and branch coverage | 90% | 100% (420 lines), 100% (141 branches) | make test | 1e6b7fd |
+| operations per kilocycle, workload at ALU latency 6 | >= 500 | 520.6 | make test, bench workload | 1e6b7fd, f80bb5e |
+| texture requests per kilocycle | >= 250 | 262.5 | make test, bench workload | 1e6b7fd, f80bb5e |
+| texture returns per kilocycle | >= 250 | 256.0 | make test, bench workload | 1e6b7fd, f80bb5e |
+| operation latency, every bank | <= 6 cycles | 6 (each bank 6) | make test, bench latency | 1e6b7fd, f80bb5e |
+| texture return latency | <= 4 cycles | 3 (each bank 3) | make test, bench latency | 1e6b7fd, f80bb5e |
+| mutants caught | 85%, control 70% | 30 of 30, 20 of 20 (29 of 30 and 20 of 20 at 1e6b7fd) | make test | f80bb5e |
+| line and branch coverage | 90% | 100% (419 lines), 100% (160 branches) | make test | f80bb5e |
 | utilization at the start, outline 1.5:1 | 47% | 46.95%, core 330.48 x 220.32 um, die 332.64 x 222.48 um | R12, own script | e5ea075 |
 | SLVT share | <= 28% of cells | 6.83% of 88,831 cells | R12 final, own script | e5ea075 |
-| cells | about 50,000 | 64,687 synthesized, 80,033 after global-route repair; 88,831 in R12's final database | R16, R12 | 1e6b7fd, e5ea075 |
+| cells | about 50,000 | 69,816 synthesized (current RTL); 64,687 synthesized and 80,033 after global-route repair in R16; 88,831 in R12's final database | R18, R16, R12 | f80bb5e, 1e6b7fd, e5ea075 |
 | setup at SS, func mode | >= 0 | -196.5 ps placed, -107.9 ps after the tree, -114.2 ps after global-route repair (222 endpoints, texture request outputs); R12 routed -211.0 / -80.8 / -18.5 ps at SS / TT / FF | R16, R12 sign-off | 1e6b7fd, e5ea075 |
 | hold at FF, both modes | >= 0 | -13.8 ps after global-route repair, by the repair's own table (it aims at a 10 ps margin); R12 routed -21.5 ps, 148 endpoints on the texture return inputs | R16, R12 sign-off | 1e6b7fd, e5ea075 |
 | setup, shift mode | >= 0 | met | R12 sign-off | e5ea075 |
@@ -82,7 +88,15 @@ RTL changes since R12, each a row of doc/design_review.rst:
   allocation.
 - W14: the tag fill skips a busy tag.
 - W15: the read pointer is held in 16 copies, one for each group of 32 request pins, with
-  an assertion that they agree. R16 placed at -196.5 ps against R15's -347.3 ps.
+  an assertion that they agree. R16 placed at -196.5 ps against R15's -347.3 ps. This is
+  R16's RTL.
+- W16: an output register drives `tex_req_data` and `tex_req_tag` straight from its
+  flops, with two entries behind it, and `tex_req_ready` selects last between its next
+  values for a transfer and for a hold; the copies of W15 are gone. The register is a
+  module of its own (`qs_select_register`) so that synthesis keeps the select last.
+- W17: the output register keeps its request in a cycle with `tex_req_ready` high and
+  the port disabled; a review of the changed queue against the specification alone found
+  the fault, and the queue bench's case `port_enable_low` failed before the fix.
 
 What R16 shows (runs/r16_release_run.rst):
 - The texture request outputs are the binding setup miss. The 1,584 queue entry flops
@@ -94,13 +108,22 @@ What R16 shows (runs/r16_release_run.rst):
 - The router's first pass over the die takes 68 minutes at 14 threads and 43.0 GB,
   growing with the share of the die routed.
 
+What the placements of the output register show:
+- R17, with the old port move: -522.8 ps placed, since the move reached only 290 of the
+  517 output flops and left their select gates inward.
+- R18, with `PORT_MOVE=outputs` (each output register found back through any buffers and
+  moved to its pin with its select gates): no `tex_req_data` output and no collector path
+  fails at placement; all 530 failing endpoints are on `tex_req_ready`'s tree to the 517
+  selects (-448.7 ps placed, -314.2 ps after the tree's repair), which the placer built
+  before the move. Its global route was still in overflow iterations when it was stopped.
+- R19: R18 with the placement buffers of that tree removed after the move; see its
+  record for the result.
+
 Open (each stands in signoff/pending or the design review with its figure):
-- Setup on the texture request outputs (-114.2 ps after global-route repair in R16) and
-  from `tex_req_ready` to the pointer copies. R17 tried an output register at the pins
-  (review W16); it placed at -522.8 ps because the port move reached only 290 of its 517
-  flops and left their select gates inward. The port move must follow buffers without
-  counting them and take each output register's select gate along; the move is off by
-  default (`PORT_MOVE`).
+- Setup on the texture request port: -114.2 ps after global-route repair in R16 on the
+  outputs, and on the current RTL the `tex_req_ready` tree to the output register's
+  selects (R18, R19). The port moves are off by default (`PORT_MOVE`), so `make signoff`
+  places the current RTL with no move, which no run has tried.
 - Hold at FF on the texture return and write register inputs (-13.8 ps after
   global-route repair in R16, by the repair's own table; R12 routed -21.5 ps).
 - Detailed routing to convergence, the ECO stage inside `make signoff`, DRC and LVS
