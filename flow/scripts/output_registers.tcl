@@ -50,7 +50,6 @@ proc output_own_driver {net load} {
 set moved 0
 set registers 0
 set taken [dict create]
-set ::output_moved [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(tex|alu|op)_} [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -109,55 +108,7 @@ foreach bterm [$block getBTerms] {
       set target_y [expr {$::floorplan::core_bottom + $inset / 2.0}]
     }
     $inst setLocation [expr {round($target_x * $dbu)}] [expr {round($target_y * $dbu)}]
-    dict set ::output_moved [$inst getId] 1
     incr moved
   }
 }
 puts "output registers: $registers found, $moved cells moved beside their pins"
-
-# input trees to the moved selects
-# The placer buffered tex_req_ready's tree to where the selects stood before the move, so an input whose tree of
-# buffers and inverters ends on moved cells loses its placement buffers, and its inverters go to its pin. The resize
-# step after the move buffers the tree again for the selects' new places (run R18).
-set removed {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(tex|alu|op)_} [$bterm getName]]} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set tree {}
-  set reaches 0
-  set nets [list $net]
-  for {set level 0} {$level < 16 && [llength $nets] > 0} {incr level} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[dict exists $::output_moved [$inst getId]]} {
-          set reaches 1
-        } elseif {[output_is_buffer $inst]} {
-          lappend tree $inst
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend next [$out getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  if {!$reaches} continue
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  foreach inst $tree {
-    if {[string match BUF* [[$inst getMaster] getName]] && [string match place* [$inst getName]]} {
-      lappend removed [$inst getName]
-    } else {
-      $inst setLocation [expr {[$box xMax] + round(1.0 * $dbu)}] [$box yMin]
-    }
-  }
-}
-if {[llength $removed] > 0} {
-  remove_buffers [get_cells $removed]
-}
-puts "output registers: [llength $removed] placement buffers removed from the input trees that reach them"
