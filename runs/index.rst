@@ -162,6 +162,26 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - not routed
      - 69,794 synthesized
      - not recorded
+   * - R18
+     - f80bb5e
+     - placement, tree and global route at 14 threads, ``PORT_MOVE=outputs`` (55659b9); stopped in global route's overflow iterations
+     - -448.7 placed, -314.2 after the tree
+     - -168.1 placed
+     - -7.8 after the tree
+     - not known (stopped)
+     - not routed
+     - 69,816 synthesized
+     - not recorded
+   * - R19
+     - f80bb5e
+     - placement only, at 4 threads, with the input-tree step (3afd534), taken back
+     - -2,008.0 placed
+     - -12,293.5 placed
+     - -9.8 placed
+     - not routed
+     - not routed
+     - 69,816 synthesized
+     - not recorded
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
@@ -169,5 +189,6 @@ global route, R06 queue bookkeeping one edge later, R07 cell count by unit at CO
 R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gate, R11 skid register, routing and sign-off, R12 make signoff from a clean checkout with the
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
 R15 release attempt with the port registers at their pins, R16 release run with the read
-pointer copies, R17 placement of the texture queue with an output register. The collector count is sized in
+pointer copies, R17 placement of the texture queue with an output register, R18 output registers moved to
+their pins (with R19). The collector count is sized in
 sizing_collectors.rst.

@@ -46,4 +46,57 @@ move, for the selects where they then stood, and the move left its buffers and i
 inverter behind, so the tree runs from the pin into the die and back to the west column,
 with about 100 ps of wire on each of four of its levels.
 
-R19_TEXT
+.. code-block:: text
+
+   cts: 11 leaf buffers moved to their registers
+   scan: chain links across clock leaves, 12647 before and 2745 after
+       final |      13 |    2237 |      119 |      0 |   177 |    +0.1% | -314.222 | ... | 1278 | u_tex_request.u_port/q\[393\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 3030 hold buffers.
+
+The tree stage's repair took the ready tree from -448.7 to -314.2 ps and left 1,278
+failing endpoints, all at the output register. Global routing then ran its extra
+iterations to remove overflow for about 30 minutes (R16's global route took 7 minutes
+in all), a sign of
+congestion from the 11,472 cells moved to the pins, among them the ALU output registers
+and their selects under the north band. The run was stopped at extra iteration 12 of 30,
+so its overflow is not known.
+
+R19 repeated R18's placement from its floorplan, at 4 threads, with one more step in the
+move (commit 3afd534): the placement buffers of every input tree that ends on moved cells
+were to be removed, and its inverters moved to the pin, so that the resize step would
+buffer ``tex_req_ready``'s tree again for the selects at the pins. The step matched only
+names that begin with ``place``, while the buffers inside the output register's module
+carry the module's path, so it removed 2 buffers and moved the rest of each tree onto its
+pin. The resize step then inserted 9,538 buffers (+6.2% area), and placement read
+-2,008.0 ps with 3,000 and more failing endpoints across the dispatch, the ALU return and
+the collectors. The step was taken back (commit 93b8a62).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placed WNS
+     - failing endpoints at placement
+     - after the tree
+   * - R16, entries read through pointer copies, no move
+     - -196.5 ps
+     - 486
+     - -107.9 ps
+   * - R17, output register, old port move
+     - -522.8 ps
+     - 1,841
+     - not run
+   * - R18, output register, ``PORT_MOVE=outputs``
+     - -448.7 ps
+     - 530, all on the ``tex_req_ready`` tree
+     - -314.2 ps
+   * - R19, R18 with the faulty tree step
+     - -2,008.0 ps
+     - 3,000 and more
+     - not run
+
+The output register placed at its pins removes the output misses, which is what it was
+for. What is left is the select tree of 517 gates along 100 um of the west edge, which
+must be built after the move, for example by moving the output registers before the
+placer's timing-driven buffering, or by rebuilding that one net's buffers after the move
+with the resizer, and the congestion that the ALU output moves add under the north band.
