@@ -68,9 +68,9 @@ the frozen RTL.
 
 Closed: the specification, the interface and the review table; the Murphi models of the
 tag protocol and of the pipeline; the RTL at full size (frozen at b59bc56, then changed by
-W10, W2, W14 and W15), with the outline above (doc/plan.rst, RTL freeze); the reference
+W10, W2, W14, W15, W16 and W17), with the outline above (doc/plan.rst, RTL freeze); the reference
 model and the self-checking bench with its 12 runs, full coverage and the mutant bars;
-the texture request queue's own bench (tests/tex_request, 9 cases, run by `make test`);
+the texture request queue's own bench (tests/tex_request, 10 cases, run by `make test`);
 constraints of both modes; the flow from synthesis to GDS with the team's floorplan, pins,
 grid to M9, scan stitching by placement and again by clock leaf after the tree, clock tree
 with balanced branches, leaf buffers moved to their registers and the SRAM clocks hung on
