@@ -170,6 +170,13 @@ about 65,000 cells after synthesis and about 85,000 routed, both at C = 2. The r
 figure is scaled from R12, since no flow run was made on this RTL beyond synthesis. No
 cell was added or removed to approach 50,000.
 
+The output register of the texture queue (review W16) added 5,129 cells: synthesis gives
+69,816 at f80bb5e (run R18) against 64,687 at 1e6b7fd (run R16), 2,183 of them in the
+register's own module, whose 517 selects and the two next values in front of them replace
+the and-or level of the entries. At R12's ratio the routed block at f80bb5e holds about
+92,000 logic cells, so the corrected size at the current RTL is about 70,000 cells after
+synthesis and about 92,000 routed.
+
 Not run
 -------
 

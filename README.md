@@ -141,7 +141,8 @@ Open (each stands in signoff/pending or the design review with its figure):
 - Release 1.0: no `make signoff` of the current RTL has finished (R16 was stopped in
   routing).
 - The cell count is well above the requirement's 50,000 (review W8); the corrected
-  estimate is about 65,000 synthesized and 85,000 routed (runs/sizing_collectors.rst).
+  estimate is about 70,000 synthesized and 92,000 routed at the current RTL, of which the
+  queue's output register (W16) adds 5,129 synthesized cells (runs/sizing_collectors.rst).
 - The throughput margin is thin: over seeds 1 to 20 at COLLECTORS = 2 the workload gave
   495.9 to 520.6 operations per kilocycle (median 505.8) at 1e6b7fd as at 1870c7a, and
   seeds 3 (499.0) and 19 (495.9) fall below 500 (review W1). The sign-off figure is the
