@@ -27,7 +27,7 @@ second pass, since the route, ECO and sign-off could not end in the time left
 (runs/r16_release_run.rst). No detailed-route, ECO, DRC, LVS or sign-off figure of an RTL
 after the freeze exists.
 
-The RTL on this branch is newer than R16's: the texture request queue has an output
+The RTL in this checkout is newer than R16's: the texture request queue has an output
 register at its pins (review W16, W17). It passes `make test` with the same bench figures,
 and runs R17 to R19 placed it (runs/r17_output_register_placement.rst,
 runs/r18_output_registers_at_pins.rst); it has not been routed.
