@@ -129,6 +129,12 @@ missing from every run since R12.
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    [INFO FLW-0009] Clock clk slack -114.087
 
+.. image:: ../doc/images/global_route_r16.png
+
+R16's global-route database after its repair (make picture): the cells of the texture
+queue spread from the west column into the channels, beside the crossbar that feeds them,
+and no cell stands at the north pins beyond the collectors' band.
+
 Texture return input
 --------------------
 

@@ -61,6 +61,12 @@ congestion from the 11,472 cells moved to the pins, among them the ALU output re
 and their selects under the north band. The run was stopped at extra iteration 12 of 30,
 so its overflow is not known.
 
+.. image:: ../doc/images/placed_r18.png
+
+R18's placed database (make picture): the ALU output registers and their selects packed
+into four dense bands under the north pins, one above each slice, and the texture
+request's output register in the west column.
+
 R19 repeated R18's placement from its floorplan, at 4 threads, with one more step in the
 move (commit 3afd534): the placement buffers of every input tree that ends on moved cells
 were to be removed, and its inverters moved to the pin, so that the resize step would

@@ -14,7 +14,8 @@ texels to the operations that wait for them. It is one flat block in ASAP7 at 1.
 Final database of run R12 (frozen RTL of b59bc56), cells without fill: four component
 slices, each a pair of macro columns facing its channel, the control spine between slices
 1 and 2, the west column under the texture pins and the north band under the ALU pins. No
-later run has reached a routed database.
+later run has reached a routed database. The latest layouts are R16's global route
+(doc/images/global_route_r16.png) and R18's placement (doc/images/placed_r18.png).
 
 ## Targets and results
 
