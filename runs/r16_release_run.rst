@@ -131,9 +131,9 @@ missing from every run since R12.
 
 .. image:: ../doc/images/global_route_r16.png
 
-R16's global-route database after its repair (make picture): the cells of the texture
-queue spread from the west column into the channels, beside the crossbar that feeds them,
-and no cell stands at the north pins beyond the collectors' band.
+R16's global-route database after its repair (make picture), placed with no port move.
+The texture queue's entry flops lie spread across the die, a median 113 um from the west
+edge.
 
 Texture return input
 --------------------
