@@ -42,8 +42,8 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(QS_ROOT)/flow/scripts/place_post.tcl
-# the port register move of place_post.tcl, off: see that script
-export PORT_MOVE ?= 0
+# texture request output registers beside their pins, with tex_req_ready's tree built again after the move
+export PORT_MOVE ?= outputs
 export POST_RESIZE_TCL = $(QS_ROOT)/flow/scripts/supplies.tcl
 
 # clock tree

@@ -50,8 +50,9 @@ proc output_own_driver {net load} {
 set moved 0
 set registers 0
 set taken [dict create]
+set moved_cells [dict create]
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(tex|alu|op)_} [$bterm getName]]} continue
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^tex_} [$bterm getName]]} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
 
@@ -108,7 +109,63 @@ foreach bterm [$block getBTerms] {
       set target_y [expr {$::floorplan::core_bottom + $inset / 2.0}]
     }
     $inst setLocation [expr {round($target_x * $dbu)}] [expr {round($target_y * $dbu)}]
+    dict set moved_cells [$inst getId] 1
     incr moved
   }
 }
 puts "output registers: $registers found, $moved cells moved beside their pins"
+
+# input trees to the moved cells
+# The placer buffered tex_req_ready's tree to where the selects stood before the move, so every buffer of an input
+# tree that ends on moved cells is removed, whatever its name, and its inverters go to the pin. The resize step
+# that follows buffers the tree again for the selects' new places (run R18).
+set removed {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^tex_} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set tree {}
+  set reaches 0
+  set nets [list $net]
+  for {set level 0} {$level < 16 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $moved_cells [$inst getId]]} {
+          set reaches 1
+        } elseif {[output_is_buffer $inst]} {
+          lappend tree $inst
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {!$reaches} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set inverters 0
+  foreach inst $tree {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend removed [$inst getName]
+    } else {
+      $inst setLocation [expr {[$box xMax] + round(1.0 * $dbu)}] [$box yMin]
+      incr inverters
+    }
+  }
+  puts "output registers: [$bterm getName] reaches moved cells through [llength $tree] buffers and inverters, $inverters inverters moved to its pin"
+}
+# remove_buffers takes names: given nothing that matches, it strips every buffer of the design, clock tree included
+if {[llength $removed] > 0} {
+  set found [get_cells $removed]
+  if {[llength $found] != [llength $removed]} {
+    error "output registers: [llength $found] of [llength $removed] tree buffers found by name"
+  }
+  remove_buffers {*}$removed
+}
+puts "output registers: [llength $removed] buffers removed from the input trees that reach them"
