@@ -71,11 +71,12 @@ R19 repeated R18's placement from its floorplan, at 4 threads, with one more ste
 move (commit 3afd534): the placement buffers of every input tree that ends on moved cells
 were to be removed, and its inverters moved to the pin, so that the resize step would
 buffer ``tex_req_ready``'s tree again for the selects at the pins. The step matched only
-names that begin with ``place``, while the buffers inside the output register's module
-carry the module's path, so it removed 2 buffers and moved the rest of each tree onto its
-pin. The resize step then inserted 9,538 buffers (+6.2% area), and placement read
--2,008.0 ps with 3,000 and more failing endpoints across the dispatch, the ALU return and
-the collectors. The step was taken back (commit 93b8a62).
+names that begin with ``place``, and it handed ``remove_buffers`` the result of
+``get_cells`` where that command takes names. ``remove_buffers`` looks its argument up with
+``get_cells`` again, finds nothing (STA-0349) and then strips every buffer of the design:
+its log reads ``Removed 30700 buffers``. The resize step then inserted 9,538 buffers (+6.2%
+area), and placement read -2,008.0 ps with 3,000 and more failing endpoints across the
+dispatch, the ALU return and the collectors. The step was taken back (commit 93b8a62).
 
 .. list-table::
    :header-rows: 1

@@ -118,8 +118,9 @@ What the placements of the output register show:
   selects (-448.7 ps placed, -314.2 ps after the tree's repair), which the placer built
   before the move. Its global route was still in overflow iterations when it was stopped.
 - R19: R18 with a step that was to strip the placement buffers from that tree after the
-  move. It matched only top-level buffer names, piled the rest of the trees onto their
-  pins, and placed at -2,008 ps; the step was taken back.
+  move. It passed cell objects to `remove_buffers`, which takes names, so that every
+  buffer of the design was removed (30,700), and placed at -2,008 ps; the step was taken
+  back.
 
 Open (each stands in signoff/pending or the design review with its figure):
 - Setup on the texture request port: -114.2 ps after global-route repair in R16 on the
