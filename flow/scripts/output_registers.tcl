@@ -117,16 +117,40 @@ puts "output registers: $registers found, $moved cells moved beside their pins"
 
 # input trees to the moved cells
 # The placer buffered tex_req_ready's tree to where the selects stood before the move, so every buffer of an input
-# tree that ends on moved cells is removed, whatever its name, and its inverters go to the pin. The resize step
-# that follows buffers the tree again for the selects' new places (run R18).
-set removed {}
+# tree that ends on moved cells is taken out, whatever its name, except the port buffer, and its inverters go to
+# the pin. The resize step that follows buffers the tree again for the selects' new places (run R18). The buffers
+# are taken out in the database: remove_buffers given names in this hook removed every buffer of the design.
+proc output_unbuffer {buffer} {
+  set input NULL
+  set output NULL
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+    return 0
+  }
+  foreach load [$output getITerms] {
+    if {[$load getInst] eq $buffer} continue
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return 1
+}
+
+set removed 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || ![regexp {^tex_} [$bterm getName]]} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} continue
   set tree {}
   set reaches 0
-  set nets [list $net]
+  set nets [list $port_net]
   for {set level 0} {$level < 16 && [llength $nets] > 0} {incr level} {
     set next {}
     foreach net $nets {
@@ -136,7 +160,9 @@ foreach bterm [$block getBTerms] {
         if {[dict exists $moved_cells [$inst getId]]} {
           set reaches 1
         } elseif {[output_is_buffer $inst]} {
-          lappend tree $inst
+          if {$net ne $port_net} {
+            lappend tree $inst
+          }
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend next [$out getNet]
@@ -150,22 +176,17 @@ foreach bterm [$block getBTerms] {
   if {!$reaches} continue
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set inverters 0
+  set buffers 0
   foreach inst $tree {
     if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend removed [$inst getName]
+      incr buffers [output_unbuffer $inst]
     } else {
       $inst setLocation [expr {[$box xMax] + round(1.0 * $dbu)}] [$box yMin]
       incr inverters
     }
   }
-  puts "output registers: [$bterm getName] reaches moved cells through [llength $tree] buffers and inverters, $inverters inverters moved to its pin"
+  incr removed $buffers
+  puts "output registers: [$bterm getName] reaches moved cells through [llength $tree] buffers and inverters,\
+    $buffers buffers taken out, $inverters inverters moved to its pin"
 }
-# remove_buffers takes names: given nothing that matches, it strips every buffer of the design, clock tree included
-if {[llength $removed] > 0} {
-  set found [get_cells $removed]
-  if {[llength $found] != [llength $removed]} {
-    error "output registers: [llength $found] of [llength $removed] tree buffers found by name"
-  }
-  remove_buffers {*}$removed
-}
-puts "output registers: [llength $removed] buffers removed from the input trees that reach them"
+puts "output registers: $removed buffers taken out of the input trees that reach them"
