@@ -8,7 +8,7 @@ second. Rows F1 to F12 were found while the specification was written, by
 working pin counts, areas, budgets and hazards through it. Rows A1 to A13
 are the changes to the architecture made since, each for a failing case of
 a placed run, a timing estimate or the bench, and they were reviewed in the
-same way. Row M1 is the finding of the protocol models. Rows W1 to W17 are
+same way. Row M1 is the finding of the protocol models. Rows W1 to W18 are
 weaknesses found by reasoning and by the checks. The fixes are in the
 specification and the interface specification, except where a row says
 otherwise.
@@ -792,6 +792,26 @@ Weaknesses
        reset case on a copy of the queue whose ``tex_req_valid`` is not
        gated by ``port_reset_n``. ``make test`` on the new RTL: passed,
        with the figures of W16.
+   * - W18
+     - medium
+     - After the output register of W16, ``tex_req_ready`` still reached
+       ``valid_port``, ``popped`` and the read pointer through flat logic,
+       and synthesis put the select five cells ahead of ``valid_port``'s
+       data input (AND3, NOR2, OR3, OA211, OA21: 269 ps at SS). R20's
+       placement reads ``u_tex_request.valid_port`` as the worst endpoint,
+       and the tree's repair left it at -167.2 ps
+       (``final | ... | -167.183 | ... | u_tex_request.valid_port$_DFF_P_/D``),
+       against 256 ps from the pin to the register.
+     - The three registers are a second ``qs_select_register`` (``u_state``),
+       so that ``tex_req_ready`` selects last between a next value for a
+       transfer and one for a hold, as for the output register. Each next
+       value carries the reset terms that the registers had, so the
+       function is unchanged.
+     - The queue's own bench (10 cases) and ``make test`` passed unchanged
+       on the new RTL: bench 520.6 operations per kilocycle, latency 6 and
+       3 in every bank, lines 409 of 409 and branches 154 of 154, mutants
+       30 of 30, control mutants 20 of 20 with 2 proved equivalent. No
+       placement has been run with it yet.
 
 Runs
 ----
@@ -839,11 +859,11 @@ Runs
      - S2, F1, F2, A5, A12
      - passed
    * - coverage and mutants
-     - W2, W3, W9, W14, W16, W17
-     - passed: lines (419) and branches (160) 100%, mutants 30 of 30,
+     - W2, W3, W9, W14, W16, W17, W18
+     - passed: lines (409) and branches (154) 100%, mutants 30 of 30,
        control mutants 20 of 20 with 2 proved equivalent
    * - queue's own bench, 10 cases
-     - W15, W16, W17
+     - W15, W16, W17, W18
      - passed
    * - protocol models
      - R1, S1, M1

@@ -35,7 +35,6 @@ module qs_tex_request (
   logic               valid_port;
   logic               valid_hold;
   logic               valid_pop;
-  logic               valid_next;
 
   logic [1:0][511:0]  entry_data;
   logic [1:0][4:0]    entry_tag;
@@ -103,24 +102,24 @@ module qs_tex_request (
   // valid for both outcomes of tex_req_ready, which selects last
   assign valid_hold = count_in != 2'd0;
   assign valid_pop = count_in[1] | (count_in[0] & ~popping);
-  assign valid_next = tex_req_ready ? valid_pop : valid_hold;
 
   // places in use or reserved; alu_opd_ready decides the reservation of a coordinate bundle
   assign used = used_base - {1'b0, popped};
   assign used_lane = used + {1'b0, reserve_lane};
   assign used_next = used_lane + {1'b0, reserve_alu};
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      popped <= 1'b0;
-    end else begin
-      popped <= tex_req_ready & popping;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    valid_port <= valid_next & reset_n & port_reset_n;
-  end
+  // valid_port, popped and the read pointer, with tex_req_ready selecting last
+  // Flat synthesis mapped valid_port's select five cells before its data input, which left the path from the pin
+  // 174 ps short after the tree's repair (R20).
+  qs_select_register #(
+    .WIDTH (3)
+  ) u_state (
+    .clk    (clk),
+    .select (tex_req_ready),
+    .d_one  ({valid_pop & reset_n & port_reset_n, popping & reset_n, read_pop & reset_n}),
+    .d_zero ({valid_hold & reset_n & port_reset_n, 1'b0, read_pointer & reset_n}),
+    .q      ({valid_port, popped, read_pointer})
+  );
 
   // bookkeeping as if nothing were popped
   always_ff @(posedge clk) begin
@@ -157,10 +156,8 @@ module qs_tex_request (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
     end else begin
       write_pointer <= write_next;
-      read_pointer <= tex_req_ready ? read_pop : read_pointer;
     end
   end
 
