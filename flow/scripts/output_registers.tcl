@@ -190,3 +190,106 @@ foreach bterm [$block getBTerms] {
     $buffers buffers taken out, $inverters inverters moved to its pin"
 }
 puts "output registers: $removed buffers taken out of the input trees that reach them"
+
+# tree to the moved cells
+# Left to the resize step, the tree became a chain of eleven buffers down the column (R20, -642 ps placed). The
+# moved loads are cut by height into leaves of at most 24, each with a buffer at its centre, and the leaves into
+# four branches, each with a buffer at the centre of its leaves. Loads that did not move stay on the root.
+proc output_buffer {block master name x y input} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_net"]
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $input
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $output
+    }
+  }
+  return $output
+}
+
+proc output_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc output_split {items count} {
+  set groups {}
+  set size [expr {int(ceil([llength $items] / double($count)))}]
+  for {set i 0} {$i < [llength $items]} {incr i $size} {
+    lappend groups [lrange $items $i [expr {$i + $size - 1}]]
+  }
+  return $groups
+}
+
+proc output_tree {block root moved_cells name} {
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $moved_cells [[$iterm getInst] getId]]} {
+      lappend loads [list [lindex [$iterm getAvgXY] 2] $iterm]
+    }
+  }
+  if {[llength $loads] < 48} return
+  set loads [lmap entry [lsort -real -index 0 $loads] {lindex $entry 1}]
+
+  set leaves [output_split $loads [expr {int(ceil([llength $loads] / 24.0))}]]
+  set index 0
+  foreach branch [output_split $leaves 4] {
+    set all {}
+    foreach leaf $branch {
+      lappend all {*}$leaf
+    }
+    lassign [output_centre $all] x y
+    set branch_net [output_buffer $block BUFx12f_ASAP7_75t_L "${name}_branch_$index" $x $y $root]
+    set leaf_index 0
+    foreach leaf $branch {
+      lassign [output_centre $leaf] x y
+      foreach iterm $leaf {
+        $iterm disconnect
+      }
+      set leaf_net [output_buffer $block BUFx6f_ASAP7_75t_L "${name}_leaf_${index}_$leaf_index" $x $y $branch_net]
+      foreach iterm $leaf {
+        $iterm connect $leaf_net
+      }
+      incr leaf_index
+    }
+    incr index
+  }
+  puts "output registers: [$root getName] drives [llength $loads] moved loads through $index branches and [llength $leaves] leaves"
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^tex_} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+
+  # the port buffer's output and every inverter's output below it
+  set tree_nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    lappend tree_nets $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $moved_cells [$inst getId]] || ![output_is_buffer $inst]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  set k 0
+  foreach root $tree_nets {
+    output_tree $block $root $moved_cells "[$bterm getName]_tree_$k"
+    incr k
+  }
+}
