@@ -42,8 +42,9 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(QS_ROOT)/flow/scripts/place_post.tcl
-# texture request output registers beside their pins, with tex_req_ready's tree built again after the move
-export PORT_MOVE ?= outputs
+# The texture request output registers stay where the placer puts them. Moved to their pins (PORT_MOVE=outputs),
+# they left global routing with overflow in the west column after 15 extra iterations (R20).
+export PORT_MOVE ?= 0
 export POST_RESIZE_TCL = $(QS_ROOT)/flow/scripts/supplies.tcl
 
 # clock tree
