@@ -182,6 +182,16 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - not routed
      - 69,816 synthesized
      - not recorded
+   * - R20
+     - f80bb5e
+     - ``make signoff`` from a clean checkout at 3d0111e, texture outputs moved; stopped in global route's overflow iterations
+     - -642.0 placed, -167.2 after the tree
+     - -78.4 placed
+     - -14.8 after the tree
+     - 13,978 at extra iteration 15, stopped
+     - not routed
+     - 69,816 synthesized
+     - 50% placed
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
@@ -190,5 +200,5 @@ R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gat
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
 R15 release attempt with the port registers at their pins, R16 release run with the read
 pointer copies, R17 placement of the texture queue with an output register, R18 output registers moved to
-their pins (with R19). The collector count is sized in
+their pins (with R19), R20 release run with the texture request outputs at their pins. The collector count is sized in
 sizing_collectors.rst.
