@@ -192,6 +192,16 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - not routed
      - 69,816 synthesized
      - 50% placed
+   * - R22
+     - 7329c8b
+     - placement only at be9c21d, 4 threads, texture outputs moved with their tree built after the move
+     - -178.6 placed
+     - -35.8 placed
+     - -0.0 placed
+     - not routed
+     - not routed
+     - not recorded
+     - 50% placed
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
@@ -200,5 +210,5 @@ R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gat
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
 R15 release attempt with the port registers at their pins, R16 release run with the read
 pointer copies, R17 placement of the texture queue with an output register, R18 output registers moved to
-their pins (with R19), R20 release run with the texture request outputs at their pins. The collector count is sized in
+their pins (with R19), R20 release run with the texture request outputs at their pins (with R22). The collector count is sized in
 sizing_collectors.rst.

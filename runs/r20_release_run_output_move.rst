@@ -110,3 +110,30 @@ cone now sit beside the pins, so that the 512 bits of both entries and both writ
 east to west into a 16 um column that also carries the texture return. With the R18 run,
 this is the second global route of the output move to end in overflow there, and the move
 is off again by default (commit 8a098c9). Run R21 is the release run without it.
+
+Placement with the W18 RTL and the tree built after the move (R22)
+-------------------------------------------------------------------
+
+R22 placed commit be9c21d at 4 threads beside R20's global route: the RTL of W18, the move
+of R20, the tree's buffers taken out in the database (61, with the port buffer kept), and
+the tree built by the move itself, 22 leaves of at most 24 loads under 4 branches for each
+net of the tree. Global routing was not run.
+
+.. code-block:: text
+
+   output registers: 517 found, 3630 cells moved beside their pins
+   output registers: tex_req_ready reaches moved cells through 63 buffers and inverters, 61 buffers taken out, 2 inverters moved to its pin
+   output registers: net587 drives 517 moved loads through 4 branches and 22 leaves
+   output registers: u_tex_request.u_port/_1034_ drives 517 moved loads through 4 branches and 22 leaves
+
+   failing setup endpoints at slow by unit (count, worst slack):
+     port -> u_tex_request                               497   -178.6
+     u_dispatch -> u_tex_request                          10   -107.6
+     u_arbiter -> u_tex_request                           12    -88.1
+     u_tex_request -> port                                 1    -34.5
+
+Placement improved from -642.0 to -178.6 ps (TNS -35.8 ns). The worst endpoint is now the
+new select register ``u_state`` (``valid_port``), which the placer put away from the pin:
+an INVx2 inside it drives 146 ps of wire and two wire buffers another 163 ps. Its three
+flops would go beside ``tex_req_ready`` with the output registers, but the move as a whole
+stays off until its congestion in the west column is solved.
