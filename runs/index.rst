@@ -200,7 +200,7 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - -0.0 placed
      - not routed
      - not routed
-     - not recorded
+     - 69,378 synthesized
      - 50% placed
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
