@@ -177,6 +177,10 @@ the and-or level of the entries. At R12's ratio the routed block at f80bb5e hold
 92,000 logic cells, so the corrected size at the current RTL is about 70,000 cells after
 synthesis and about 92,000 routed.
 
+The second select register of review W18 (``valid_port``, ``popped`` and the read pointer)
+let synthesis drop 438 cells: 69,378 at 7329c8b (runs R21 and R22) against 69,816 at
+f80bb5e. The estimate of about 70,000 after synthesis and 92,000 routed stands.
+
 Not run
 -------
 
