@@ -192,6 +192,16 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - not routed
      - 69,816 synthesized
      - 50% placed
+   * - R21
+     - 7329c8b
+     - ``make signoff`` from a clean checkout at 8a098c9, no port move; in detailed routing when recorded
+     - -212.1 placed, -110.8 after the tree, -107.4 after global-route repair
+     - -66.0 placed
+     - -32.4 after global-route repair
+     - 0
+     - routing
+     - 69,378 synthesized, 83,536 after global-route repair
+     - 48% placed
    * - R22
      - 7329c8b
      - placement only at be9c21d, 4 threads, texture outputs moved with their tree built after the move
@@ -210,5 +220,5 @@ R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gat
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
 R15 release attempt with the port registers at their pins, R16 release run with the read
 pointer copies, R17 placement of the texture queue with an output register, R18 output registers moved to
-their pins (with R19), R20 release run with the texture request outputs at their pins (with R22). The collector count is sized in
+their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move. The collector count is sized in
 sizing_collectors.rst.

@@ -1,0 +1,128 @@
+R21 release run without the port move
+=====================================
+
+``make signoff`` ran in a fresh clone at commit 8a098c9, with an empty ``HOME``, at 14
+flow threads. The RTL is that of review W18 (7329c8b): the texture request queue's output
+register and its second select register for ``valid_port``, ``popped`` and the read
+pointer. The port move is off, so every register stays where the placer puts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 4 min
+     - 69,378 cells
+   * - placement, ideal clock
+     - 28 min
+     - WNS -212.1 ps, TNS -66.0 ns, 48% utilization
+   * - clock tree and repair
+     - 10 min
+     - WNS -110.8 ps over 1,206 endpoints; hold -19.4 ps after 3,325 hold buffers, by the
+       repair's own table
+   * - global route
+     - 10 min
+     - overflow 0 after 9 extra iterations, 1,486,850 um
+   * - repair on global-route parasitics
+     - 36 min
+     - setup -126.6 to -107.4 ps, 2,339 to 1,503 endpoints; hold -32.4 ps after 1,044 more
+       hold buffers, by the repair's own table
+
+Placement
+---------
+
+Every failing endpoint at placement is on ``tex_req_ready``'s tree to the output
+register's selects, or on the outputs of that register, which the placer spreads over the
+west half of the die:
+
+.. code-block:: text
+
+   failing setup endpoints at slow by unit (count, worst slack):
+     port -> u_tex_request                               517   -212.1
+     u_tex_request -> port                                42    -87.6
+     port -> port                                          1    -22.1
+     u_intake -> u_scoreboard                              1     -0.8
+
+   tex_req_ready (in)                                             688.5
+   input588/Y (BUFx12_ASAP7_75t_R)                                753.9
+   place23585/Y (BUFx6f_ASAP7_75t_L)                              799.2
+   place23584/Y (BUFx10_ASAP7_75t_L)                              831.6
+   wire24121/Y (BUFx16f_ASAP7_75t_R)                              892.1
+   u_tex_request.u_port/place23583/Y (BUFx6f_ASAP7_75t_L)         967.8
+   u_tex_request.u_port/place23572/Y (BUFx3_ASAP7_75t_L)  26 loads 1040.7
+   u_tex_request.u_port/_2644_/Y (AND2x2_ASAP7_75t_R)            1136.3
+   u_tex_request.u_port/_2645_/Y (AO21x1_ASAP7_75t_SL)           1158.4
+   slack (VIOLATED)                                               -212.1
+
+The W18 register is met here: ``valid_port`` is no longer among the failing endpoints.
+
+Clock tree
+----------
+
+The project's clock report on the tree's database (placement parasitics):
+
+.. code-block:: text
+
+   PASS port registers within 50.0 ps of the mean clock latency at slow (0 outside, -15.2 to +47.9 ps)
+   PASS port registers within 50.0 ps of the mean clock latency at fast (0 outside, -13.0 to +44.4 ps)
+   clock latency of the flops: min 370.2 ps, max 435.1 ps, spread 65.0 ps      (slow)
+
+R16 had 195 port registers outside the window at SS and 514 at FF on its global-route
+database. With the TT libraries and placement parasitics no register clock pin is over
+60 ps (R20's tree had 4, all on one balance buffer). Hold cells at the tree by the end of
+their chains (tests/targets/hold_buffers.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - R12
+     - R16
+     - R21
+   * - scan links
+     - 8,200
+     - 1,360
+     - 1,195
+   * - port inputs
+     - 1,342
+     - 1,064
+     - 926
+   * - macros
+     - 106
+     - 0
+     - 0
+   * - other
+     - 429
+     - 939
+     - 1,204
+   * - all, by the repair's line
+     - 6,808
+     - 2,109
+     - 3,325
+
+R12's classes were counted by another method.
+
+Global route
+------------
+
+Global routing needed 9 extra iterations, against none in R16, and ended with no
+overflow. The repair on its parasitics then took setup from -126.6 to -107.4 ps:
+
+.. code-block:: text
+
+   Total          8430045       2281272           27.06%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1486850 um
+       final |       3 |     337 |       36 |      0 |    56 |    +0.0% | -107.376 |   -31122.3 |   -59392.5 |   1503 | u_tex_request.u_port/q\[504\]$_DFF_P_/D
+       final |       0 |    1044 |            0 |    +0.2% | -32.411 | -855.038 | u_tex_return.ret_data[369]$_DFF_P_/D
+
+.. image:: ../doc/images/global_route_r21.png
+
+R21's database after global routing and its repair (make picture).
+
+Detailed route
+--------------
+
+The router started at 04:25 and ran its 0th pass at about 3 minutes for each tenth of the
+die (18.4 GB at 10%).
