@@ -66,7 +66,7 @@ operations per kilocycle (median 505.8); seeds 3 (499.0) and 19 (495.9) fall bel
 
 Closed: the specification, the interface and the review table; the Murphi models of the
 tag protocol and of the pipeline; the RTL at full size (frozen at b59bc56, then changed by
-W10, W2, W14, W15, W16, W17 and W18), with the outline above (doc/plan.rst, RTL freeze);
+W10, W2, W14, W15, W16, W17 and W18), with the outline above (Quickstep-RF specification, section RTL freeze);
 the reference model and the self-checking bench with its 12 runs, full coverage and the
 mutant bars; the texture request queue's own bench (tests/tex_request, 10 cases, run by
 `make test`); constraints of both modes; the flow from synthesis to GDS with the team's
