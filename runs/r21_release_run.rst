@@ -124,5 +124,54 @@ R21's database after global routing and its repair (make picture).
 Detailed route
 --------------
 
-The router started at 04:25 and ran its 0th pass at about 3 minutes for each tenth of the
-die (18.4 GB at 10%).
+The router ran alone on the machine from 04:25, at 14 threads, to its own end
+(``-droute_end_iter 64``). Pin access took 4 minutes. The memory lines of its 0th pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share of the die
+     - elapsed
+     - memory
+     - violations so far
+   * - 10%
+     - 3 min
+     - 18.4 GB
+     - 0
+   * - 30%
+     - 11 min
+     - 32.8 GB
+     - 7,892
+   * - 50%
+     - 21 min
+     - 33.6 GB
+     - 13,917
+   * - 70%
+     - 34 min
+     - 36.8 GB
+     - 14,647
+   * - 90%
+     - 52 min
+     - 39.8 GB
+     - 20,532
+   * - 100%
+     - 65 min
+     - 38.8 GB (peak 42.3 GB)
+     - 33,241
+
+As in R12 and R13, the memory follows the share of the die that has been routed, not the
+thread count. Most of the violations are on M2, the layer of pin access:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    396      0    488      0     66      0     36      0
+   EOL                  0      0   1579      0    460      0    173      0     41      0      4      0      8
+   Metal Spacing      721      0    855      0   2293      0    525      0    394      0     24      0      8
+   Recheck             27      0   4349      0   2862      0    880      0    292      0     55      0      2
+   Short                0      1   2904    143   1180     23    343     50    447     25    204      0     19
+   eolKeepOut           0      0   8859      0   1524      0    765      0    180      0     12      0     24
+   Total wire length = 1316220 um.
+   Total number of vias = 1065986.
+
+The 1st pass began at 05:40.
