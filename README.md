@@ -133,6 +133,9 @@ Open (each stands in signoff/pending or the design review with its figure):
   endpoints are open (runs/views_r12.rst).
 - Weakness of the queue bench: `port_enable` has no effect inside the queue beyond the
   pop (an equivalent mutant).
+- The tree builder of the output move (flow/scripts/output_registers.tcl) repeats the
+  buffer and centre steps of cts_post.tcl and clock_leaves.tcl, as `duplicates` lists.
+  They were not folded into one place, so that the flow files stay those of R21's commit.
 
 ## Use
 
