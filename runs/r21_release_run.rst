@@ -33,9 +33,9 @@ pointer. The port move is off, so every register stays where the placer puts it.
 Placement
 ---------
 
-Every failing endpoint at placement is on ``tex_req_ready``'s tree to the output
-register's selects, or on the outputs of that register, which the placer spreads over the
-west half of the die:
+All but two of the failing endpoints at placement are on ``tex_req_ready``'s tree to the
+output register's 517 selects, or on the outputs of that register. With no move, the tree
+reaches the worst select through six buffers:
 
 .. code-block:: text
 

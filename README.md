@@ -106,8 +106,8 @@ runs/r21_release_run.rst):
 - R22 placed the W18 RTL with the move and with `tex_req_ready`'s tree built after it
   (22 leaves under 4 branches): -178.6 ps against R20's -642.0 ps.
 - R21, without the move, reached global routing with no overflow. Its setup miss is
-  `tex_req_ready`'s tree to the 517 selects of the output register, which the placer
-  spreads over the west half of the die: -107.4 ps after global-route repair.
+  `tex_req_ready`'s tree to the 517 selects of the output register (six buffers to the
+  worst select at placement): -107.4 ps after global-route repair.
 - On R21's tree, every port register lies within 50 ps of the mean clock arrival at SS and
   FF, and no register clock pin is over 60 ps at TT (placement parasitics). Hold cells at
   the tree: 3,325 (scan 1,195, port inputs 926, macros 0, other 1,204), against R12's
