@@ -25,7 +25,8 @@ routing, drc, lvs, slack, clocks and electrical open (runs/r12_make_signoff_with
 Run R21 is `make signoff` from a clean checkout at commit 8a098c9, the current flow and
 RTL. It passed placement, the clock tree and global routing with no overflow, and was in
 detailed routing when these figures were written (runs/r21_release_run.rst). No
-detailed-route, ECO, DRC, LVS or sign-off figure of an RTL after the freeze exists yet.
+converged route and no ECO, DRC, LVS or sign-off figure of an RTL after the freeze exists
+yet.
 
 Bench, coverage and mutant figures come from `make test` at 7329c8b (the current RTL).
 Layout figures name their run; routed and sign-off figures are still R12's, on the frozen
