@@ -194,12 +194,12 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - 50% placed
    * - R21
      - 7329c8b
-     - ``make signoff`` from a clean checkout at 8a098c9, no port move; in detailed routing when recorded
+     - ``make signoff`` from a clean checkout at 8a098c9, no port move; stopped at 60% of the router's 1st pass
      - -212.1 placed, -110.8 after the tree, -107.4 after global-route repair
      - -66.0 placed
      - -32.4 after global-route repair
      - 0
-     - routing
+     - 33,241 router after the 0th pass
      - 69,378 synthesized, 83,536 after global-route repair
      - 48% placed
    * - R22

@@ -174,4 +174,36 @@ thread count. Most of the violations are on M2, the layer of pin access:
    Total wire length = 1316220 um.
    Total number of vias = 1065986.
 
-The 1st pass began at 05:40.
+The 1st pass began at 05:40 and was slower than the 0th, since it reroutes the whole die
+with the violations of the 0th pass to clear:
+
+.. code-block:: text
+
+   Start 1st optimization iteration.
+       Completing 10% with 33241 violations.
+       elapsed time = 00:10:06, memory = 41195.02 (MB).
+       Completing 30% with 25047 violations.
+       elapsed time = 00:28:30, memory = 44286.75 (MB).
+       Completing 50% with 19158 violations.
+       elapsed time = 00:45:00, memory = 41138.95 (MB).
+       Completing 60% with 18397 violations.
+       elapsed time = 00:55:06, memory = 44598.12 (MB).
+
+The run was stopped at 06:35, at 60% of the 1st pass, because a further pass and the ECO,
+final and sign-off stages (about 50 minutes for sign-off alone in R12) could not end within
+the session. No route, ECO, DRC, LVS or sign-off figure comes from it.
+
+Not run and open
+----------------
+
+- The router's later passes, so the number of passes to convergence is not known. At the
+  rate seen, the 0th and 1st passes alone take about 65 and 90 minutes at 14 threads, and
+  nothing else can run beside them (up to 44.6 GB). With about 80 minutes of placement,
+  tree and global routing before them and 50 minutes of sign-off after, a complete
+  ``make signoff`` of this design takes longer than one working session of this project.
+- Setup on ``tex_req_ready``'s tree: -107.4 ps after global-route repair. The fix is the
+  output register's selects beside the ready pin (R22: -178.6 ps placed with the tree
+  built after the move), but the output move left global routing with overflow in R18 and
+  R20, so the floorplan of the west column must change first.
+- Hold at FF on the texture return inputs: -32.4 ps after global-route repair, by the
+  repair's own table (R16: -13.8 ps).

@@ -23,10 +23,10 @@ The design is **not signed off**, and release 1.0 has not been made. The last co
 `make signoff`, run R12 at commit e5ea075 on the frozen RTL, ended in SIGNOFF OPEN with
 routing, drc, lvs, slack, clocks and electrical open (runs/r12_make_signoff_with_eco.rst).
 Run R21 is `make signoff` from a clean checkout at commit 8a098c9, the current flow and
-RTL. It passed placement, the clock tree and global routing with no overflow, and was in
-detailed routing when these figures were written (runs/r21_release_run.rst). No
-converged route and no ECO, DRC, LVS or sign-off figure of an RTL after the freeze exists
-yet.
+RTL. It passed placement, the clock tree and global routing with no overflow, and was
+stopped at 60% of the router's 1st pass, since the route, ECO and sign-off could not end
+in the time left (runs/r21_release_run.rst). No converged route and no ECO, DRC, LVS or
+sign-off figure of an RTL after the freeze exists yet.
 
 Bench, coverage and mutant figures come from `make test` at 7329c8b (the current RTL).
 Layout figures name their run; routed and sign-off figures are still R12's, on the frozen
@@ -53,7 +53,7 @@ RTL.
 | clock-pin slew at TT | <= 60 ps | 0 pins over on R21's tree (placement parasitics); R12 routed 107.9 ps, 61 of 16,995 pins over | R21 tree (own reading), R12 sign-off | 8a098c9, e5ea075 |
 | port skew against the mean clock arrival | within 5% or 30 ps | 49.3 ps (FF), met | R12 sign-off | e5ea075 |
 | global route overflow | 0 | 0 after 9 extra iterations | R21 | 8a098c9 |
-| detailed route | no violation | 33,241 after the router's 0th pass (65 min, peak 42.3 GB), later passes running when written; R12 4,596 after two passes | R21, R12 | 8a098c9, e5ea075 |
+| detailed route | no violation | 33,241 after the router's 0th pass (65 min, peak 42.3 GB); 18,397 at 60% of the 1st pass (55 min, 44.6 GB), where the run was stopped; R12 4,596 after two passes | R21, R12 | 8a098c9, e5ea075 |
 | DRC, LVS | clean | 13 rules on 157 of 782 windows; 191 shorts | R12 sign-off | e5ea075 |
 | static IR drop, bumps on M9 | <= 2% per rail | VDD 1.72% (12 mV), VSS 1.39% at 141.9 mW | R12 sign-off | e5ea075 |
 | scan shift through all 16 chains | pass | pass | R12 final netlist, own script | e5ea075 |
@@ -122,8 +122,9 @@ Open (each stands in signoff/pending or the design review with its figure):
   the repair's own table.
 - Detailed routing to convergence, the ECO stage inside `make signoff`, DRC and LVS
   (R12: 4,596 router violations, 13 DRC rules, 191 shorts, 25 shapes missing from the
-  GDS), slew and clock-pin slew on a routed database: R21 was routing when this was
-  written.
+  GDS), slew and clock-pin slew on a routed database: R21 was stopped in the router's 1st
+  pass. At the rate seen (65 and about 90 minutes for the 0th and 1st passes, with nothing
+  else beside them), a complete `make signoff` takes longer than one working session.
 - The hand-off views and the floorplan note on a final database of the current RTL.
 - Release 1.0: no `make signoff` of the current RTL has finished.
 - The cell count is well above the requirement's 50,000 (review W8); the corrected
