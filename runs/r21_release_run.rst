@@ -174,24 +174,109 @@ thread count. Most of the violations are on M2, the layer of pin access:
    Total wire length = 1316220 um.
    Total number of vias = 1065986.
 
-The 1st pass began at 05:40 and was slower than the 0th, since it reroutes the whole die
-with the violations of the 0th pass to clear:
+The 1st pass began at 05:40, and the run was stopped at 06:35 at 60% of it (18,397
+violations so far), since the session was ending.
+
+Detailed route, resumed
+-----------------------
+
+The route stage ran again in the same clone, on the same global-route database, at the
+same 14 threads (``make -f flow/flow.mk flow-route FLOW_CORES=14``), alone on the machine,
+from 07:25 to 12:08. Its 0th pass repeated the first attempt's to the violation (33,241).
+Pin access took 6 minutes, against 4 in the first attempt. The router's own iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - elapsed
+     - violations after it
+     - peak memory so far
+   * - 0th optimization
+     - 66 min
+     - 33,241
+     - 43.2 GB
+   * - 1st optimization
+     - 87 min
+     - 5,055
+     - 47.2 GB
+   * - 2nd optimization
+     - 59 min
+     - 3,189
+     - 47.2 GB
+   * - 3rd optimization
+     - 32 min
+     - 46
+     - 47.2 GB
+   * - 4th, guides tiles
+     - 10 min
+     - 10
+     - 47.2 GB
+   * - 5th, guides tiles
+     - 2 min
+     - 10
+     - 47.2 GB
+   * - 6th, stubborn tiles
+     - 17 min
+     - 0
+     - 47.2 GB
 
 .. code-block:: text
 
-   Start 1st optimization iteration.
-       Completing 10% with 33241 violations.
-       elapsed time = 00:10:06, memory = 41195.02 (MB).
-       Completing 30% with 25047 violations.
-       elapsed time = 00:28:30, memory = 44286.75 (MB).
-       Completing 50% with 19158 violations.
-       elapsed time = 00:45:00, memory = 41138.95 (MB).
-       Completing 60% with 18397 violations.
-       elapsed time = 00:55:06, memory = 44598.12 (MB).
+   [INFO DRT-0195] Start 6th stubborn tiles iteration.
+       Completing 100% with 0 violations.
+       elapsed time = 00:16:35, memory = 38948.15 (MB).
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 55:43:05, elapsed time = 04:32:49, memory = 38948.16 (MB), peak = 47157.14 (MB)
+   Total wire length = 1313998 um.
 
-The run was stopped at 06:35, at 60% of the 1st pass, because a further pass and the ECO,
-final and sign-off stages (about 50 minutes for sign-off alone in R12) could not end within
-the session. No route, ECO, DRC, LVS or sign-off figure comes from it.
+The router converged in seven iterations and 4 h 33 min, and the stage, with fill, took
+4 h 43 min (maximum resident set 48.3 GB by ``time -v``). The first three passes rip up the
+whole die and take 3 h 32 min of it; the later ones work only on tiles with violations.
+The 1st pass needed 47.2 GB, more than the machine's 47 GB of memory. A 12 GB swap file
+was added to the machine (outside the repository) at 09:13 as a guard against the kernel
+stopping the run; the log does not say how much of it was used.
+
+Where the memory goes: pin access ends at 1.9 GB, track assignment at 3.6 GB and the
+preparation at 3.9 GB; the 0th pass then rises to 18.4 GB within its first 10% and 30.2 GB
+by 20%, and does not fall between passes (38.9 GB after the 0th and after the 2nd). The
+peak is therefore in the router's passes over the die, and the memory it takes there is
+not handed back between them. One trial with ``MALLOC_ARENA_MAX=4`` (the C library's
+limit on its per-thread heaps) was stopped after 8 minutes, at 20,000 of 58,950 pin
+access groups, against 3 min 38 s for all of them in the first attempt: the threads then
+wait on the heaps' locks (690% of CPU at 14 threads). The cause of the growth inside a pass
+is not found. A wider M5 and M6 strap pitch (fewer via stacks from M2 to M5 in the router's way),
+was not changed or tried in this run.
+
+ECO on the routed database
+--------------------------
+
+The ECO stage (``flow-eco``, 13 min) extracted the routed wires and swapped threshold
+voltages only, so that no wire moved. Its own figures, on its extraction (sign-off's figures
+follow below):
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -121.4
+   worst slack min -32.2
+   tns max -70051.2
+   eco: setup pass 0, 1812 failing endpoints, 3002 cells to SLVT
+   eco: setup pass 1, 492 failing endpoints, 5 cells to SLVT
+   eco: setup pass 2, 492 failing endpoints, 0 cells to SLVT
+   eco: hold pass 0, 268 failing endpoints, 0 cells slowed
+   eco: 3007 cells to SLVT, 0 cells slowed, SLVT share 10.77%
+   eco: after
+   worst slack max -95.9
+   worst slack min -32.2
+   tns max -31062.0
+
+The swaps took setup from -121.4 to -95.9 ps and left 492 endpoints failing, none of which
+a faster cell could still help. No hold endpoint had a cell that could be slowed with
+20 ps of setup left on it, so hold stayed at -32.2 ps. The slew report listed 164 pins
+over 320 ps before and 165 after, the worst 388 ps on buffers of the placer
+(``place20174``).
 
 Not run and open
 ----------------

@@ -53,7 +53,7 @@ RTL.
 | clock-pin slew at TT | <= 60 ps | 0 pins over on R21's tree (placement parasitics); R12 routed 107.9 ps, 61 of 16,995 pins over | R21 tree (own reading), R12 sign-off | 8a098c9, e5ea075 |
 | port skew against the mean clock arrival | within 5% or 30 ps | 49.3 ps (FF), met | R12 sign-off | e5ea075 |
 | global route overflow | 0 | 0 after 9 extra iterations | R21 | 8a098c9 |
-| detailed route | no violation | 33,241 after the router's 0th pass (65 min, peak 42.3 GB); 18,397 at 60% of the 1st pass (55 min, 44.6 GB), where the run was stopped; R12 4,596 after two passes | R21, R12 | 8a098c9, e5ea075 |
+| detailed route | no violation | 0 after the router's 7th iteration (4 h 33 min at 14 threads, peak 47.2 GB; 33,241 after the 0th, 5,055 after the 1st, 3,189 after the 2nd, 46 after the 3rd); R12 4,596 after two passes | R21 | 8a098c9 |
 | DRC, LVS | clean | 13 rules on 157 of 782 windows; 191 shorts | R12 sign-off | e5ea075 |
 | static IR drop, bumps on M9 | <= 2% per rail | VDD 1.72% (12 mV), VSS 1.39% at 141.9 mW | R12 sign-off | e5ea075 |
 | scan shift through all 16 chains | pass | pass | R12 final netlist, own script | e5ea075 |
