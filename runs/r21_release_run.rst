@@ -278,14 +278,65 @@ a faster cell could still help. No hold endpoint had a cell that could be slowed
 over 320 ps before and 165 after, the worst 388 ps on buffers of the placer
 (``place20174``).
 
+Sign-off
+--------
+
+``make signoff-checks JOBS=10`` ran on the final database from 12:33. The groups that have
+ended, from the run's output (the notes that name the tool's method are left out):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  coverage     3 of 3 items passed, 83 s
+   PASS  bench        15 of 15 items passed, 87 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  structure    7 of 7 items passed, 99 s
+   PASS  placement    4 of 4 items passed, 102 s
+   PASS  grid         7 of 7 items passed, 188 s
+   PASS  crossings    2 of 2 items passed, 195 s
+   PASS  equiv        6 of 6 items passed, 242 s
+   PASS  macros       7 of 7 items passed, 478 s
+   PASS  gatesim      24 of 24 items passed, 501 s
+   PASS  parasitics   3 of 3 items passed, 641 s
+   OPEN  electrical   7 of 13 items passed, 642 s
+           fail slew/func/SS: 148 pins over; worst place20174/A 0.3883 ns (at most 0.32)
+           fail slew/func/TT: 59 pins over; worst _073405_/A2 0.3575 ns (at most 0.32)
+           fail slew/func/FF: 84 pins over; worst _073405_/A2 0.3772 ns (at most 0.32)
+           (the same three in shift mode)
+   OPEN  slack        29 of 36 items passed, 647 s
+           fail setup/func/SS: -0.10027 ns (at least 0), tex_req_ready to u_tex_request.u_port/q[504]$_DFF_P_/D; 492 of 36430 endpoints miss, by 32.92 ns in all
+           fail output_setup/func/SS: -0.050344 ns (at least 0), u_tex_request.u_port/q[209]$_DFF_P_/QN to tex_req_data[209]; 10 of 2104 endpoints miss, by 0.2054 ns in all
+           fail setup/func/TT: -0.020057 ns (at least 0), tex_req_ready to u_tex_request.u_port/q[311]$_DFF_P_/D; 168 of 36430 endpoints miss, by 1.412 ns in all
+           fail hold/func/TT: -0.005679 ns (at least 0), tex_ret_data[487] to u_tex_return.ret_data[487]$_DFF_P_/D; 8 of 36430 endpoints miss, by 0.03052 ns in all
+           fail hold/func/FF: -0.022468 ns (at least 0), tex_ret_data[369] to u_tex_return.ret_data[369]$_DFF_P_/D; 121 of 36430 endpoints miss, by 0.8521 ns in all
+           (hold in shift mode the same as in func mode)
+   PASS  corners      11 of 11 items passed, 647 s
+   FAIL  lvs          7 of 8 items passed, 660 s
+           fail pending/*: nothing fails under the pending row quickstep_rf:lvs: remove the row
+   PASS  power        3 of 3 items passed, 889 s
+   PASS  rtl          6 of 6 items passed, 1197 s
+   PASS  mutants      2 of 2 items passed, 1251 s
+   PASS  ir           2 of 2 items passed, 1458 s
+   FAIL  routing      5 of 6 items passed, 2272 s
+           fail pending/*: nothing fails under the pending row quickstep_rf:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 2432 s
+           fail pending/*: nothing fails under the pending row quickstep_rf:drc: remove the row
+
+Routing, DRC and LVS now pass every item of their own: their only failure is that the
+pending rows of commit 8a098c9 still list them, and the tool asks for the rows to be
+removed. Neither the 25 shapes missing from R12's GDS nor R12's VDD and VSS shorts are
+reported any more; DRC ran on 157 of the die's 782 windows, as the tool chooses them. The
+rows are removed on main after this run. Setup at SS reads -100.3 ps by sign-off against
+-95.9 ps by the ECO's own extraction, on the same ``tex_req_ready`` tree.
+
 Not run and open
 ----------------
 
-- The router's later passes, so the number of passes to convergence is not known. At the
-  rate seen, the 0th and 1st passes alone take about 65 and 90 minutes at 14 threads, and
-  nothing else can run beside them (up to 44.6 GB). With about 80 minutes of placement,
-  tree and global routing before them and 50 minutes of sign-off after, a complete
-  ``make signoff`` of this design takes longer than one working session of this project.
+- Time: with about 80 minutes of placement, tree and global routing, 4 h 43 min of route
+  stage, 13 minutes of ECO, 12 minutes of final stage and over 50 minutes of sign-off, a
+  complete ``make signoff`` of this design takes longer than one working session of this
+  project; R21 was run in two parts on the same clone, split after global routing.
+- Router memory: 47.2 GB at the peak of the 1st pass, more than the machine has.
 - Setup on ``tex_req_ready``'s tree: -107.4 ps after global-route repair. The fix is the
   output register's selects beside the ready pin (R22: -178.6 ps placed with the tree
   built after the move), but the output move left global routing with overflow in R18 and

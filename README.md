@@ -9,28 +9,27 @@ texels to the operations that wait for them. It is one flat block in ASAP7 at 1.
 `COLLECTORS` = 2 operand collectors: 69,378 cells after synthesis at the current RTL
 (run R21, commit 8a098c9).
 
-![Global route, run R21](doc/images/global_route_r21.png)
+![Routed layout, run R21](doc/images/routed_r21.png)
 
-Run R21 after global routing and its timing repair (current RTL, commit 8a098c9): four
-component slices, each a pair of macro columns facing its channel, the control spine
-between slices 1 and 2, the west column under the texture pins and the north band under
-the ALU pins. The last routed layout is still R12's (doc/images/routed_r12.png, frozen
-RTL).
+Run R21 after detailed routing (current RTL, commit 8a098c9; fill cells left out of the
+picture): four component slices, each a pair of macro columns facing its channel, the
+control spine between slices 1 and 2, the west column under the texture pins and the
+north band under the ALU pins.
 
 ## Targets and results
 
-The design is **not signed off**, and release 1.0 has not been made. The last complete
-`make signoff`, run R12 at commit e5ea075 on the frozen RTL, ended in SIGNOFF OPEN with
-routing, drc, lvs, slack, clocks and electrical open (runs/r12_make_signoff_with_eco.rst).
-Run R21 is `make signoff` from a clean checkout at commit 8a098c9, the current flow and
-RTL. It passed placement, the clock tree and global routing with no overflow, and was
-stopped at 60% of the router's 1st pass, since the route, ECO and sign-off could not end
-in the time left (runs/r21_release_run.rst). No converged route and no ECO, DRC, LVS or
-sign-off figure of an RTL after the freeze exists yet.
+The design is **not signed off**, and release 1.0 has not been made. Run R21 is
+`make signoff` from a clean checkout at commit 8a098c9, the current flow and RTL, run in
+two parts on the same clone: synthesis to global routing, then, in a later session, the
+route stage from the global-route database, the ECO, the final stage and the sign-off
+checks (runs/r21_release_run.rst). The route converged to 0 violations. Sign-off on its
+final database: routing, DRC and LVS pass every item of their own and fail only because
+the pending rows of 8a098c9 still listed them (removed since); slack and electrical are
+open; the checks of clocks, exceptions, constrained and sdc were still running when these
+figures were written.
 
 Bench, coverage and mutant figures come from `make test` at 7329c8b (the current RTL).
-Layout figures name their run; routed and sign-off figures are still R12's, on the frozen
-RTL.
+Layout figures name their run; R12 is the last complete run on the frozen RTL.
 
 | target | limit | result | run | commit |
 | --- | --- | --- | --- | --- |
@@ -43,18 +42,18 @@ RTL.
 | line and branch coverage | 90% | 100% (409 lines), 100% (154 branches) | make test | 7329c8b |
 | utilization at the start, outline 1.5:1 | 47% | 46.95%, core 330.48 x 220.32 um, die 332.64 x 222.48 um | R12, own script | e5ea075 |
 | SLVT share | <= 28% of cells | 6.83% of 88,831 cells | R12 final, own script | e5ea075 |
-| cells | about 50,000 | 69,378 synthesized, 83,536 after global-route repair (R21); 88,831 in R12's final database | R21, R12 | 8a098c9, e5ea075 |
-| setup at SS, func mode | >= 0 | -212.1 ps placed, -110.8 ps after the tree, -107.4 ps after global-route repair (1,503 endpoints, `tex_req_ready` to the output register's selects); R12 routed -211.0 / -80.8 / -18.5 ps at SS / TT / FF | R21, R12 sign-off | 8a098c9, e5ea075 |
-| hold at FF, both modes | >= 0 | -32.4 ps after global-route repair by the repair's own table, on the texture return inputs; R12 routed -21.5 ps, 148 endpoints | R21, R12 sign-off | 8a098c9, e5ea075 |
+| cells | about 50,000 | 69,378 synthesized, 83,536 after global-route repair (R21) | R21 | 8a098c9 |
+| setup at SS, func mode | >= 0 | -100.3 ps, 492 of 36,430 endpoints (`tex_req_ready` to the output register's selects); output setup -50.3 ps (10); -20.1 ps at TT (168) | R21 sign-off | 8a098c9 |
+| hold at FF, both modes | >= 0 | -22.5 ps, 121 endpoints, on the texture return inputs; -5.7 ps at TT (8) | R21 sign-off | 8a098c9 |
 | setup, shift mode | >= 0 | met | R12 sign-off | e5ea075 |
 | port registers within 50 ps of the mean clock latency | 0 outside | 0 outside at SS (-15.2 to +47.9 ps) and at FF (-13.0 to +44.4 ps) on the tree's placement parasitics | R21 tree, own script | 8a098c9 |
 | read slack from each macro to its read register | > 0, one cycle | +552.9 to +699.8 ps, every bank single-cycle | R12 final, own script | e5ea075 |
-| slew | <= 320 ps | 110 pins over at SS, worst 699 ps; capacitance over on 17 pins | R12 sign-off | e5ea075 |
+| slew | <= 320 ps | 148 pins over at SS, worst 388 ps; 59 at TT, 84 at FF; capacitance met | R21 sign-off | 8a098c9 |
 | clock-pin slew at TT | <= 60 ps | 0 pins over on R21's tree (placement parasitics); R12 routed 107.9 ps, 61 of 16,995 pins over | R21 tree (own reading), R12 sign-off | 8a098c9, e5ea075 |
 | port skew against the mean clock arrival | within 5% or 30 ps | 49.3 ps (FF), met | R12 sign-off | e5ea075 |
 | global route overflow | 0 | 0 after 9 extra iterations | R21 | 8a098c9 |
 | detailed route | no violation | 0 after the router's 7th iteration (4 h 33 min at 14 threads, peak 47.2 GB; 33,241 after the 0th, 5,055 after the 1st, 3,189 after the 2nd, 46 after the 3rd); R12 4,596 after two passes | R21 | 8a098c9 |
-| DRC, LVS | clean | 13 rules on 157 of 782 windows; 191 shorts | R12 sign-off | e5ea075 |
+| DRC, LVS | clean | every item of drc and lvs passes (DRC on 157 of 782 windows); each failed only on its stale pending row | R21 sign-off | 8a098c9 |
 | static IR drop, bumps on M9 | <= 2% per rail | VDD 1.72% (12 mV), VSS 1.39% at 141.9 mW | R12 sign-off | e5ea075 |
 | scan shift through all 16 chains | pass | pass | R12 final netlist, own script | e5ea075 |
 | four-state: no unknown control output after reset | pass | pass on the RTL and the final netlist | R12, own script | e5ea075 |
@@ -115,18 +114,19 @@ runs/r21_release_run.rst):
   6,808.
 
 Open (each stands in signoff/pending or the design review with its figure):
-- Setup on the texture request port: -107.4 ps after global-route repair in R21, on
+- Setup on the texture request port: -100.3 ps at SS by sign-off in R21, on
   `tex_req_ready`'s tree to the output register's selects. The fix is the selects beside
   the ready pin, which needs the output move without its congestion.
-- Hold at FF on the texture return inputs: -32.4 ps after global-route repair in R21, by
-  the repair's own table.
-- Detailed routing to convergence, the ECO stage inside `make signoff`, DRC and LVS
-  (R12: 4,596 router violations, 13 DRC rules, 191 shorts, 25 shapes missing from the
-  GDS), slew and clock-pin slew on a routed database: R21 was stopped in the router's 1st
-  pass. At the rate seen (65 and about 90 minutes for the 0th and 1st passes, with nothing
-  else beside them), a complete `make signoff` takes longer than one working session.
-- The hand-off views and the floorplan note on a final database of the current RTL.
-- Release 1.0: no `make signoff` of the current RTL has finished.
+- Hold at FF on the texture return inputs: -22.5 ps (121 endpoints) in R21; the ECO found
+  no cell to slow with setup left.
+- Slew: 148 pins over 320 ps at SS in R21 (worst 388 ps); the ECO does not repair slew.
+- Clock-pin slew, exceptions, constrained and sdc on R21: the checks had not ended when
+  these figures were written.
+- Time and memory: a complete `make signoff` takes longer than one working session
+  (route stage 4 h 43 min at 14 threads), and the router needs 47.2 GB at its peak.
+- The shift mode's hand-off SDC leaves 17,920 endpoints unconstrained
+  (runs/views_r21.rst); the floorplan note on R21's final database.
+- Release 1.0: not made; no run has SIGNOFF PASS.
 - The cell count is well above the requirement's 50,000 (review W8); the corrected
   estimate is about 70,000 synthesized and 92,000 routed (runs/sizing_collectors.rst).
 - The throughput margin is thin (review W1, figures above).
