@@ -194,12 +194,12 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - 50% placed
    * - R21
      - 7329c8b
-     - ``make signoff`` from a clean checkout at 8a098c9, no port move; stopped at 60% of the router's 1st pass
-     - -212.1 placed, -110.8 after the tree, -107.4 after global-route repair
-     - -66.0 placed
-     - -32.4 after global-route repair
+     - ``make signoff`` from a clean checkout at 8a098c9, no port move, in two parts (route resumed from global route); route converged, ECO, final, sign-off checks
+     - -212.1 placed, -110.8 after the tree, -107.4 after global-route repair, -100.3 routed by sign-off
+     - -66.0 placed, -32.92 routed by sign-off
+     - -22.5 routed by sign-off (121 endpoints)
      - 0
-     - 33,241 router after the 0th pass
+     - 0 router (7 iterations); drc, routing and lvs pass their own items
      - 69,378 synthesized, 83,536 after global-route repair
      - 48% placed
    * - R22
