@@ -281,8 +281,8 @@ over 320 ps before and 165 after, the worst 388 ps on buffers of the placer
 Sign-off
 --------
 
-``make signoff-checks JOBS=10`` ran on the final database from 12:33. The groups that have
-ended, from the run's output (the notes that name the tool's method are left out):
+``make signoff-checks JOBS=10`` ran on the final database from 12:33 to 13:30. The run's
+output, with the notes that name the tool's method and the pending rows' texts left out:
 
 .. code-block:: text
 
@@ -321,6 +321,22 @@ ended, from the run's output (the notes that name the tool's method are left out
            fail pending/*: nothing fails under the pending row quickstep_rf:routing: remove the row
    FAIL  drc          3 of 4 items passed, 2432 s
            fail pending/*: nothing fails under the pending row quickstep_rf:drc: remove the row
+   PASS  exceptions   3 of 3 items passed, 3360 s
+   OPEN  clocks       5 of 10 items passed, 3362 s
+           fail port_skew/func/SS/clk: 0.10448 ns (at most 0.05), u_tex_return.ret_data[369]$_DFF_P_/CLK at 0.4731, mean 0.3686; 238 of 3302 port registers over
+           fail slew/func/TT: 122.55 ps (at most 60), u_tex_request.g_entry[1].u_data.g_group[2].data_reg[10]$_DFF_P_/CLK; 43 of 16903 pins over
+           fail port_skew/func/TT/clk: 0.099386 ns (at most 0.05), u_tex_return.ret_data[369]$_DFF_P_/CLK at 0.3798, mean 0.2804; 220 of 3302 port registers over
+           fail port_skew/func/FF/clk: 0.097609 ns (at most 0.05), u_tex_return.ret_data[369]$_DFF_P_/CLK at 0.3297, mean 0.2321; 226 of 3302 port registers over
+           fail slew/shift/TT: 122.55 ps (at most 60), u_tex_request.g_entry[1].u_data.g_group[2].data_reg[10]$_DFF_P_/CLK; 43 of 16903 pins over
+   PASS  constrained  19 of 19 items passed, 3362 s
+   PASS  sdc          20 of 20 items passed, 3370 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL quickstep_rf (not signed off): 21 passed; failed: routing, drc, lvs; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock line read N/A in the clone, which has no locked copy beside it.
 
 Routing, DRC and LVS now pass every item of their own: their only failure is that the
 pending rows of commit 8a098c9 still list them, and the tool asks for the rows to be
@@ -328,6 +344,14 @@ removed. Neither the 25 shapes missing from R12's GDS nor R12's VDD and VSS shor
 reported any more; DRC ran on 157 of the die's 782 windows, as the tool chooses them. The
 rows are removed on main after this run. Setup at SS reads -100.3 ps by sign-off against
 -95.9 ps by the ECO's own extraction, on the same ``tex_req_ready`` tree.
+
+The clock check disagrees with the project's clock report at the tree: that report read
+every port register within 50 ps of the mean arrival and no clock pin over 60 ps at TT on
+placement parasitics, while sign-off on the routed database finds 238 port registers over
+at SS, the worst the texture return register ``ret_data[369]`` 104 ps after the mean. It
+is also the endpoint of the worst hold miss (``tex_ret_data[369]``, -22.5 ps at FF): a
+late capture clock eats the hold margin of an input path. Where between the tree and the
+routed database the arrival moved is not yet found.
 
 Not run and open
 ----------------
