@@ -350,8 +350,26 @@ every port register within 50 ps of the mean arrival and no clock pin over 60 ps
 placement parasitics, while sign-off on the routed database finds 238 port registers over
 at SS, the worst the texture return register ``ret_data[369]`` 104 ps after the mean. It
 is also the endpoint of the worst hold miss (``tex_ret_data[369]``, -22.5 ps at FF): a
-late capture clock eats the hold margin of an input path. Where between the tree and the
-routed database the arrival moved is not yet found.
+late capture clock eats the hold margin of an input path.
+
+The hold report at FF shows where the arrival comes from: the register's leaf buffer
+``clkbuf_leaf_34_clk_regs`` drives 13 loads and 35.4 fF, and takes 102 ps, with 111 ps of
+slew at the register's clock pin. By tests/targets/leaf_distance.tcl, its other eleven
+registers and its dummy load lie within 8 um of it at the west edge (x = 2 to 10 um), and
+``ret_data[369]`` lies 68 um away, at x = 69 um. Over the whole tree, 202 of 16,979
+registers lie more than 30 um from the buffer that clocks them, on 46 leaf nets: all but 4
+of them are data registers of the texture request entries behind their gates' buffers,
+the registers of the clock-pin slew misses. The report gives the same numbers on the tree
+stage's database (4_cts.odb) as on the final one, so these sinks were far from their
+buffers when the tree was built; the project's clock report on placement parasitics read
+their slew as under 60 ps, and the routed wires do not.
+
+.. code-block:: text
+
+   leaf nets 2006, sinks 16979, sinks over 30 um from their leaf buffer 202 on 46 nets
+     71.55 u_tex_request.g_entry[0].u_data.g_group[4].data_reg[28] clkbuf_2_3__f_u_tex_request.g_entry[0].u_data.g_group[4].gclk
+     67.77 u_tex_return.ret_data[369] clkbuf_leaf_34_clk_regs
+   of them in u_tex_return: 4
 
 Not run and open
 ----------------
