@@ -371,6 +371,40 @@ their slew as under 60 ps, and the routed wires do not.
      67.77 u_tex_return.ret_data[369] clkbuf_leaf_34_clk_regs
    of them in u_tex_return: 4
 
+Own scripts
+-----------
+
+The project's own scripts ran after the sign-off command, on the final database and
+netlist:
+
+.. code-block:: text
+
+   16903 scan flops in the netlist, 16903 on traced chains, 0 broken chains
+   ERROR chain 9 after 1058 shifts: scan_out 1, expected 0
+   ERROR chain 9: output known after 1057 shifts, the chain has 1058 flops
+   1218 shifts at 100 MHz, 160 bits checked per chain, 78 errors
+   SCAN FAIL
+   FOUR-STATE PASS   (RTL, and the final netlist)
+   PASS final outline equals the floorplan's (die (0.0, 0.0, 332.64, 222.48), core (1.08, 1.08, 331.56, 221.4))
+   PASS starting utilization 47.08% for 47% (from 46.5 to 47.5)
+   final utilization 49.93%
+   PASS SLVT share 10.77% of 83536 cells (at most 28%)
+   PASS every port on the edge and layer of its prefix (3245 ports, 0 deviations)
+   PASS pin order, regions and pitch of the pin plan (26 groups, 0 deviations)
+
+The scan shift test fails: chain 9 of the final netlist delivers its pattern one shift
+early, as if one of its 1,058 flops passed its input straight through; the other 15
+chains shift clean. The test simulates the netlist with the kit's zero-delay cell models,
+where a flop whose clock passes through more buffers than its predecessor's can take the
+new value in the same edge. The capture flop's clock is up to 5 cells deeper than the
+launch flop's on links of chains 3, 4, 7, 8 and 9 alike (tests/scan_shift/clock_depth.py;
+it reads a depth of 0 on every flop of chain 0, whose clock nets it does not resolve), and
+chains 3, 4, 7 and 8 pass, so depth alone does not explain it. Sign-off's
+timing reports no hold miss on a scan link in shift mode (its shift-mode misses are the
+``tex_ret_data`` inputs). Whether chain 9 fails from a race in the zero-delay simulation
+or from a fault of the chain is not established, and the miss stays open. R12's netlist
+passed the same test.
+
 Not run and open
 ----------------
 

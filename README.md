@@ -55,8 +55,8 @@ Layout figures name their run; R12 is the last complete run on the frozen RTL.
 | detailed route | no violation | 0 after the router's 7th iteration (4 h 33 min at 14 threads, peak 47.2 GB; 33,241 after the 0th, 5,055 after the 1st, 3,189 after the 2nd, 46 after the 3rd); R12 4,596 after two passes | R21 | 8a098c9 |
 | DRC, LVS | clean | every item of drc and lvs passes (DRC on 157 of 782 windows); each failed only on its stale pending row | R21 sign-off | 8a098c9 |
 | static IR drop, bumps on M9 | <= 2% per rail | VDD 1.72% (12 mV), VSS 1.39% at 141.9 mW | R12 sign-off | e5ea075 |
-| scan shift through all 16 chains | pass | pass | R12 final netlist, own script | e5ea075 |
-| four-state: no unknown control output after reset | pass | pass on the RTL and the final netlist | R12, own script | e5ea075 |
+| scan shift through all 16 chains | pass | FAIL: chain 9 one shift early (78 errors), the other 15 clean; cause not established (R12 passed) | R21 final netlist, own script | 8a098c9 |
+| four-state: no unknown control output after reset | pass | pass on the RTL and the final netlist | R21, own script | 8a098c9 |
 
 The workload over simulator seeds 1 to 20 at the current RTL gave 495.9 to 520.6
 operations per kilocycle (median 505.8); seeds 3 (499.0) and 19 (495.9) fall below 500
