@@ -24,9 +24,9 @@ two parts on the same clone: synthesis to global routing, then, in a later sessi
 route stage from the global-route database, the ECO, the final stage and the sign-off
 checks (runs/r21_release_run.rst). The route converged to 0 violations. Sign-off on its
 final database: routing, DRC and LVS pass every item of their own and fail only because
-the pending rows of 8a098c9 still listed them (removed since); slack and electrical are
-open; the checks of clocks, exceptions, constrained and sdc were still running when these
-figures were written.
+the pending rows of 8a098c9 still listed them (removed since); slack, electrical and
+clocks are open, and the verdict line read SIGNOFF FAIL for the three stale rows. The
+project's scan shift test fails on one chain.
 
 Bench, coverage and mutant figures come from `make test` at 7329c8b (the current RTL).
 Layout figures name their run; R12 is the last complete run on the frozen RTL.
@@ -74,10 +74,11 @@ floorplan, pins, grid to M9, scan stitching by placement and again by clock leaf
 the tree, clock tree with balanced branches, leaf buffers moved to their registers and the
 SRAM clocks hung on the register tree, timing repair at global route, and the ECO stage
 (threshold voltage swaps on the routed wires); `make signoff` end to end from a clean
-checkout on the frozen RTL (R12); the sign-off checks that passed on R12: design, bench,
-coverage, mutants, size, structure, placement, grid, equivalence, macros, gatesim,
-crossings, parasitics, corners, RTL, power, IR drop, sdc, constrained, exceptions and
-goals; the own scripts (scan shift, four-state, targets, hold cells by class).
+checkout on the frozen RTL (R12) and on the current RTL (R21, in two parts, split after
+global routing); the sign-off checks that pass on R21: design, bench, coverage, mutants,
+size, structure, placement, grid, equivalence, macros, gatesim, crossings, parasitics,
+corners, RTL, power, IR drop, sdc, constrained, exceptions, goals, and the items of
+routing, DRC and LVS; the own scripts four-state and targets (scan shift fails on R21).
 
 RTL changes since R12, each a row of doc/design_review.rst:
 - W10: the texture request queue reads its entries through a registered read pointer.
@@ -108,8 +109,15 @@ runs/r21_release_run.rst):
 - R21, without the move, reached global routing with no overflow. Its setup miss is
   `tex_req_ready`'s tree to the 517 selects of the output register (six buffers to the
   worst select at placement): -107.4 ps after global-route repair.
+- R21's route converged to 0 violations in seven router iterations (4 h 33 min at 14
+  threads, 47.2 GB at the peak); the ECO's threshold voltage swaps took routed setup from
+  -121.4 to -95.9 ps by its own extraction, -100.3 ps by sign-off.
+- R21's port skew and clock-pin slew misses come from 202 registers that lie over 30 um
+  from their leaf buffers, already at the tree (tests/targets/leaf_distance.tcl); the
+  worst hold endpoint, `ret_data[369]`, is one of them, 68 um from its leaf.
 - On R21's tree, every port register lies within 50 ps of the mean clock arrival at SS and
-  FF, and no register clock pin is over 60 ps at TT (placement parasitics). Hold cells at
+  FF, and no register clock pin is over 60 ps at TT, on placement parasitics; routed,
+  neither holds. Hold cells at
   the tree: 3,325 (scan 1,195, port inputs 926, macros 0, other 1,204), against R12's
   6,808.
 
@@ -120,8 +128,12 @@ Open (each stands in signoff/pending or the design review with its figure):
 - Hold at FF on the texture return inputs: -22.5 ps (121 endpoints) in R21; the ECO found
   no cell to slow with setup left.
 - Slew: 148 pins over 320 ps at SS in R21 (worst 388 ps); the ECO does not repair slew.
-- Clock-pin slew, exceptions, constrained and sdc on R21: the checks had not ended when
-  these figures were written.
+- Clocks: port skew 104.5 ps at SS (238 port registers over 50 ps) and clock-pin slew
+  122.6 ps on 43 pins in R21, from registers far from their leaf buffers at the tree; the
+  fix (reassigning far sinks to a nearer leaf, or splitting such clusters) is not yet run.
+- Scan shift: chain 9 of R21's final netlist shifts one flop short in the zero-delay
+  simulation (78 errors); sign-off's timing shows no hold miss on a scan link; the cause
+  is not established.
 - Time and memory: a complete `make signoff` takes longer than one working session
   (route stage 4 h 43 min at 14 threads), and the router needs 47.2 GB at its peak.
 - The shift mode's hand-off SDC leaves 17,920 endpoints unconstrained
