@@ -391,8 +391,15 @@ netlist:
    PASS SLVT share 10.77% of 83536 cells (at most 28%)
    PASS every port on the edge and layer of its prefix (3245 ports, 0 deviations)
    PASS pin order, regions and pitch of the pin plan (26 groups, 0 deviations)
+   clock latency of the flops: min 344.3 ps, max 473.1 ps, spread 128.8 ps
+   FAIL port registers within 50.0 ps of the mean clock latency at slow (238 outside, -24.0 to +104.5 ps)
+   FAIL port registers within 50.0 ps of the mean clock latency at fast (226 outside, -18.8 to +97.6 ps)
+   PASS slice 1 bank 3: read slack +621.8 ps (the least of the 16 banks; the greatest +726.3 ps)
+   PASS worst read slack positive and single-cycle in every bank (0 of 16 missed)
+   TARGETS FAIL: clock_slow clock_fast
 
-The scan shift test fails: chain 9 of the final netlist delivers its pattern one shift
+On the routed parasitics the project's clock report now agrees with sign-off's port skew
+(238 registers outside at SS). The scan shift test fails: chain 9 of the final netlist delivers its pattern one shift
 early, as if one of its 1,058 flops passed its input straight through; the other 15
 chains shift clean. The test simulates the netlist with the kit's zero-delay cell models,
 where a flop whose clock passes through more buffers than its predecessor's can take the

@@ -47,7 +47,7 @@ Layout figures name their run; R12 is the last complete run on the frozen RTL.
 | hold at FF, both modes | >= 0 | -22.5 ps, 121 endpoints, on the texture return inputs; -5.7 ps at TT (8) | R21 sign-off | 8a098c9 |
 | setup, shift mode | >= 0 | met | R12 sign-off | e5ea075 |
 | port registers within 50 ps of the mean clock latency | 0 outside | 238 of 3,302 over at SS (worst 104.5 ps), 220 at TT, 226 at FF; the tree stage's own reading on placement parasitics had 0 | R21 sign-off | 8a098c9 |
-| read slack from each macro to its read register | > 0, one cycle | +552.9 to +699.8 ps, every bank single-cycle | R12 final, own script | e5ea075 |
+| read slack from each macro to its read register | > 0, one cycle | +621.8 to +726.3 ps, every bank single-cycle | R21 final, own script | 8a098c9 |
 | slew | <= 320 ps | 148 pins over at SS, worst 388 ps; 59 at TT, 84 at FF; capacitance met | R21 sign-off | 8a098c9 |
 | clock-pin slew at TT | <= 60 ps | 122.6 ps, 43 of 16,903 pins over (registers far from their leaf buffers) | R21 sign-off | 8a098c9 |
 | port skew against the mean clock arrival | at most 50 ps by the sign-off limits | 104.5 ps at SS, 99.4 at TT, 97.6 at FF | R21 sign-off | 8a098c9 |
