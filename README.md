@@ -136,15 +136,14 @@ Open (each stands in signoff/pending or the design review with its figure):
   is not established.
 - Time and memory: a complete `make signoff` takes longer than one working session
   (route stage 4 h 43 min at 14 threads), and the router needs 47.2 GB at its peak.
-- The shift mode's hand-off SDC leaves 17,920 endpoints unconstrained
-  (runs/views_r21.rst); the floorplan note on R21's final database.
-- Release 1.0: not made; no run has SIGNOFF PASS.
+- Hand-off views of R21 were built and read back; the functional hand-off SDC gives the
+  flow SDC's slacks at SS, TT and FF, but the shift mode's leaves 17,920 endpoints
+  unconstrained and `make views-check` fails on it (runs/views_r21.rst). The floorplan
+  note's tables come from R21's final database.
+- Release 1.0: not made; the release bars of the sign-off command allow nothing open.
 - The cell count is well above the requirement's 50,000 (review W8); the corrected
   estimate is about 70,000 synthesized and 92,000 routed (runs/sizing_collectors.rst).
 - The throughput margin is thin (review W1, figures above).
-- Hand-off views: `make views` and `make views-check` were built and read back on R12's
-  database; the SDC comparison at TT and FF and the shift mode's 18,944 unconstrained
-  endpoints are open (runs/views_r12.rst).
 - Weakness of the queue bench: `port_enable` has no effect inside the queue beyond the
   pop (an equivalent mutant).
 - The tree builder of the output move (flow/scripts/output_registers.tcl) repeats the
