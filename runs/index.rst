@@ -199,7 +199,7 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - -66.0 placed, -32.92 routed by sign-off
      - -22.5 routed by sign-off (121 endpoints)
      - 0
-     - 0 router (7 iterations); drc, routing and lvs pass their own items
+     - 0 router (7 iterations); drc, routing and lvs pass (SIGNOFF OPEN: slack, clocks, electrical)
      - 69,378 synthesized, 83,536 after global-route repair
      - 48% placed
    * - R22

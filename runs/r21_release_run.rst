@@ -371,6 +371,28 @@ their slew as under 60 ps, and the routed wires do not.
      67.77 u_tex_return.ret_data[369] clkbuf_leaf_34_clk_regs
    of them in u_tex_return: 4
 
+Sign-off checks again, with the stale rows removed
+--------------------------------------------------
+
+The sign-off checks ran a second time on the same databases, in a clone of commit 3171715
+(whose flow, RTL, constraints and sign-off configuration equal 8a098c9's; only records and
+the pending rows differ), from 13:23 to 14:19:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 640 s
+   OPEN  electrical   7 of 13 items passed, 719 s
+   OPEN  slack        29 of 36 items passed, 724 s
+   PASS  routing      5 of 5 items passed, 2130 s
+   PASS  drc          3 of 3 items passed, 2375 s
+   PASS  exceptions   3 of 3 items passed, 3206 s
+   OPEN  clocks       5 of 10 items passed, 3208 s
+   PASS  constrained  19 of 19 items passed, 3208 s
+   PASS  sdc          20 of 20 items passed, 3212 s
+   SIGNOFF OPEN quickstep_rf (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other group passed as in the first run, with the same figures in the open ones.
+
 Own scripts
 -----------
 

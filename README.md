@@ -22,11 +22,10 @@ The design is **not signed off**, and release 1.0 has not been made. Run R21 is
 `make signoff` from a clean checkout at commit 8a098c9, the current flow and RTL, run in
 two parts on the same clone: synthesis to global routing, then, in a later session, the
 route stage from the global-route database, the ECO, the final stage and the sign-off
-checks (runs/r21_release_run.rst). The route converged to 0 violations. Sign-off on its
-final database: routing, DRC and LVS pass every item of their own and fail only because
-the pending rows of 8a098c9 still listed them (removed since); slack, electrical and
-clocks are open, and the verdict line read SIGNOFF FAIL for the three stale rows. The
-project's scan shift test fails on one chain.
+checks (runs/r21_release_run.rst). The route converged to 0 violations. Its sign-off
+checks, run again at commit 3171715 (same flow, RTL and configuration, stale pending rows
+removed), end in **SIGNOFF OPEN**: 24 checks pass, routing, DRC and LVS among them, and
+slack, clocks and electrical are open. The project's scan shift test fails on one chain.
 
 Bench, coverage and mutant figures come from `make test` at 7329c8b (the current RTL).
 Layout figures name their run; R12 is the last complete run on the frozen RTL.
