@@ -44,7 +44,7 @@ Layout figures name their run; R12 is the last complete run on the frozen RTL.
 | cells | about 50,000 | 69,378 synthesized, 83,536 after global-route repair (R21) | R21 | 8a098c9 |
 | setup at SS, func mode | >= 0 | -100.3 ps, 492 of 36,430 endpoints (`tex_req_ready` to the output register's selects); output setup -50.3 ps (10); -20.1 ps at TT (168) | R21 sign-off | 8a098c9 |
 | hold at FF, both modes | >= 0 | -22.5 ps, 121 endpoints, on the texture return inputs; -5.7 ps at TT (8) | R21 sign-off | 8a098c9 |
-| setup, shift mode | >= 0 | met | R12 sign-off | e5ea075 |
+| setup, shift mode | >= 0 | met, +6,647.9 ps at SS | R21 sign-off | 8a098c9 |
 | port registers within 50 ps of the mean clock latency | 0 outside | 238 of 3,302 over at SS (worst 104.5 ps), 220 at TT, 226 at FF; the tree stage's own reading on placement parasitics had 0 | R21 sign-off | 8a098c9 |
 | read slack from each macro to its read register | > 0, one cycle | +621.8 to +726.3 ps, every bank single-cycle | R21 final, own script | 8a098c9 |
 | slew | <= 320 ps | 148 pins over at SS, worst 388 ps; 59 at TT, 84 at FF; capacitance met | R21 sign-off | 8a098c9 |
@@ -52,7 +52,7 @@ Layout figures name their run; R12 is the last complete run on the frozen RTL.
 | port skew against the mean clock arrival | at most 50 ps by the sign-off limits | 104.5 ps at SS, 99.4 at TT, 97.6 at FF | R21 sign-off | 8a098c9 |
 | global route overflow | 0 | 0 after 9 extra iterations | R21 | 8a098c9 |
 | detailed route | no violation | 0 after the router's 7th iteration (4 h 33 min at 14 threads, peak 47.2 GB; 33,241 after the 0th, 5,055 after the 1st, 3,189 after the 2nd, 46 after the 3rd); R12 4,596 after two passes | R21 | 8a098c9 |
-| DRC, LVS | clean | every item of drc and lvs passes (DRC on 157 of 782 windows); each failed only on its stale pending row | R21 sign-off | 8a098c9 |
+| DRC, LVS | clean | drc and lvs pass every item (DRC on 157 of 782 windows) | R21 sign-off (checks at 3171715) | 8a098c9 |
 | static IR drop, bumps on M9 | <= 2% per rail | VDD 0.94% (6.6 mV), VSS 0.88% at 141.2 mW | R21 sign-off | 8a098c9 |
 | scan shift through all 16 chains | pass | FAIL: chain 9 one shift early (78 errors), the other 15 clean; cause not established (R12 passed) | R21 final netlist, own script | 8a098c9 |
 | four-state: no unknown control output after reset | pass | pass on the RTL and the final netlist | R21, own script | 8a098c9 |
