@@ -76,7 +76,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=16)
-    parser.add_argument("--plusargs", help="file for the bench's +length and +polarity arguments")
+    parser.add_argument("--plusargs", help="file for the bench's +length, +polarity and +trace_faults arguments")
     arguments = parser.parse_args()
     cells, loads = read_netlist(arguments.netlist)
     flops = sum(1 for master, pins in cells.values() if master.startswith("SDFH"))
@@ -96,10 +96,12 @@ def main():
         plusargs += ["+length%d=%d" % (chain, length), "+polarity%d=%d" % (chain, polarity)]
     traced = sum(int(argument.split("=")[1]) for argument in plusargs if argument.startswith("+length"))
     print("%d scan flops in the netlist, %d on traced chains, %d broken chains" % (flops, traced, failed))
+    faults = failed + (traced != flops)
+    plusargs.append("+trace_faults=%d" % faults)
     if arguments.plusargs:
         with open(arguments.plusargs, "w") as handle:
             handle.write("\n".join(plusargs) + "\n")
-    return 1 if failed or traced != flops else 0
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":

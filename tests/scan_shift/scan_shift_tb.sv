@@ -57,6 +57,7 @@ module scan_shift_tb;
   int expected;
   int value_length;
   int value_polarity;
+  int trace_faults = -1;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
@@ -83,6 +84,12 @@ module scan_shift_tb;
     end
     for (int k = 0; k < CHAINS; k++) begin
       scan_in[k] = pattern[k][0];
+    end
+    void'($value$plusargs("trace_faults=%d", trace_faults));
+    if (trace_faults < 0) begin
+      $display("ERROR: no trace_faults argument");
+      $display("SCAN FAIL");
+      $finish;
     end
   end
 
@@ -112,6 +119,10 @@ module scan_shift_tb;
             $display("ERROR chain %0d: output known after %0d shifts, the chain has %0d flops", k, first_known[k],
                      length[k]);
           end
+        end
+        if (trace_faults > 0) begin
+          errors += trace_faults;
+          $display("ERROR: %0d faults in the chain trace of the netlist", trace_faults);
         end
         $display("%0d shifts at %.0f MHz, %0d bits checked per chain, %0d errors", edges, 1000.0 / PERIOD_NS,
                  CHECKED_BITS, errors);
