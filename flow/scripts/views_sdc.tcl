@@ -4,10 +4,37 @@ set design [[ord::get_db_block] getName]
 set mode $::env(VIEWS_MODE)
 
 # flow constraints
+# With SE tied high, the kit's ICG model leaves OpenSTA only a falling CLK to GCLK arc, so every register behind a
+# gate would lose its clock. The gates' SE is held low while the SDC is read, so that the mean clock arrival counts
+# those registers.
 set ::clock_tree_built 1
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+suppress_msg 1521
+set_case_analysis 0 $gate_enables
 read_sdc $::env(VIEWS_SDC)
+unset_case_analysis $gate_enables
 # The SDC's loads are timed wrongly until the parasitics are read after them.
 read_spef $views/${design}_$corner.spef
+
+# scan enable on the scan flops
+# Where the mode holds scan_en at 1, the hand-off SDC holds the scan flops' SE pins instead and leaves the gates' SE
+# to the timer, so that the gates pass the clock. Their ENA and SE checks are disabled, as the kit's conditions
+# disable them while SE is high.
+set open [lmap pin $gate_enables {if {[sta::pin_sim_logic_value $pin] ne "1"} continue; set pin}]
+if {[llength $open]} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [all_registers] -filter "lib_pin_name == SE"]
+  set_case_analysis 1 $scan_enables
+  set gates [get_cells -of_objects $open]
+  set_disable_timing -from CLK -to ENA $gates
+  set_disable_timing -from CLK -to SE $gates
+  foreach pin $open {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      error "views: [get_full_name $pin] is still held at 1 after scan_en is released"
+    }
+  }
+  puts "views: scan enable held on [llength $scan_enables] scan flops, [llength $open] clock gates left open"
+}
 
 puts "views: $mode at $corner with the flow's constraints"
 report_worst_slack -max -digits 1
@@ -55,6 +82,9 @@ while {[gets $source line] >= 0} {
   if {$line eq "current_design $design"} {
     set header [format "# port delays include the clock arrival at the reference register of the %s corner" $corner]
     puts $sdc $header
+    if {[llength $open]} {
+      puts $sdc "# scan_en is held at 1 on the scan flops' SE pins, so that the clock gates keep their clock arc"
+    }
   }
 }
 close $source
