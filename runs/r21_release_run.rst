@@ -425,14 +425,18 @@ On the routed parasitics the project's clock report now agrees with sign-off's p
 early, as if one of its 1,058 flops passed its input straight through; the other 15
 chains shift clean. The test simulates the netlist with the kit's zero-delay cell models,
 where a flop whose clock passes through more buffers than its predecessor's can take the
-new value in the same edge. The capture flop's clock is up to 5 cells deeper than the
-launch flop's on links of chains 3, 4, 7, 8 and 9 alike (tests/scan_shift/clock_depth.py;
-it reads a depth of 0 on every flop of chain 0, whose clock nets it does not resolve), and
-chains 3, 4, 7 and 8 pass, so depth alone does not explain it. Sign-off's
-timing reports no hold miss on a scan link in shift mode (its shift-mode misses are the
-``tex_ret_data`` inputs). Whether chain 9 fails from a race in the zero-delay simulation
-or from a fault of the chain is not established, and the miss stays open. R12's netlist
-passed the same test.
+new value in the same edge. A later trace of chain 9 with a probe on each of its 1,058 flops found the link: flop 927
+(``u_alu_return.g_entry[2].g_component[0].u_data.g_group[2].data_reg[23]``) drives the
+scan input of flop 928 (``u_tex_request.u_port/q[232]``) by a wire alone, and the capture
+flop's clock passes 14 zero-delay cells against the launch flop's 9, so that in the
+simulator's event order flop 928 takes the bit that flop 927 launches on the same edge.
+Counting gate evaluations on every link of the 16 chains, this is the only link with no
+margin; the deeper links of chains 3, 4, 7 and 8 have one or two hold buffers on their
+scan input. Sign-off gives this link a shift-mode hold slack of +45.4 ps at SS, +38.4 ps
+at TT and +34.2 ps at FF. It is a race of the zero-delay simulation, not a fault of the
+chain. The test now gives every flop output a clock-to-Q delay of 50 ps in simulation
+(tests/scan_shift/clock_to_q.py) and passes on this netlist with 0 errors; a netlist with
+one chain flop clocked on the falling edge still fails it with exactly the old symptom.
 
 Not run and open
 ----------------

@@ -78,8 +78,62 @@ corners, with no endpoint unconstrained (on R12 only SS was compared). These sla
 from OpenSTA with its own reading of the views' SPEF and differ from sign-off's (-100.3 ps
 setup at SS, -22.5 ps hold at FF).
 
-Open
-----
+Shift mode
+----------
+
+The 17,920 unconstrained endpoints of the shift SDC were the flow's own: the project's
+shift constraints read on the same netlist and SPEF leave the same endpoints
+unconstrained. The kit's ICGx1 gives its falling CLK to GCLK arc the condition
+``(ENA) + (!ENA * SE)`` and its rising arc none, and with SE held at 1 OpenSTA drops the
+rising arc, so that the 416 clock gates pass no clock edge and their registers are
+untimed. Sign-off reads its own copy of the libraries without that condition. The
+hand-off SDC now holds ``scan_en`` at 1 on the SE pins of the 16,903 scan flops rather
+than on the port, leaves the gates' SE to the timer with their ENA and SE checks
+disabled, and stops with an error if a gate's SE is still held at 1. The mean clock
+arrival is measured with the gates open, so the shift delays now refer to the same
+register as the functional ones (mean 368.6 ps at SS, against 371.8 ps before). The
+reference for ``views-check`` is the project's shift constraints read with the gates'
+SE held at 0 and their ENA checks off, so that it times the same registers. At commit
+f652efd, on R21's views:
+
+.. list-table:: Shift SDC after the change, OpenSTA on the netlist and SPEF (ps)
+   :header-rows: 1
+
+   * - corner
+     - setup, flow constraints
+     - setup, hand-off
+     - hold, flow constraints
+     - hold, hand-off
+     - unconstrained, both
+   * - SS
+     - 6,643.5
+     - 6,643.5
+     - 12.4
+     - 12.4
+     - 0
+   * - TT
+     - 6,693.4
+     - 6,693.4
+     - -10.8
+     - -10.8
+     - 0
+   * - FF
+     - 6,720.2
+     - 6,720.2
+     - -32.2
+     - -32.2
+     - 0
+
+``make -j2 views-check`` passes on these views. The shift hold misses at TT and FF are now
+those of functional mode, on the ``tex_ret_data`` inputs that sign-off reports. The check
+failed, as it should, on a copy of the views whose shift SDC lacked the scan enable case
+(setup 6,164.1 against 6,643.5 ps) and on R21's earlier shift SDC (17,920 unconstrained).
+The shift SDC is now 2.7 MB, with 16,903 case lines and 832 disabled arcs. A chip-level
+run with the kit's libraries that holds ``scan_en`` by a case on the port meets the same
+clock gate condition.
+
+Before the change
+-----------------
 
 - The shift mode's hand-off SDC leaves 17,920 endpoints unconstrained at SS and TT
   (13,312 scan inputs, 3,072 data pins and 1,536 output ports by the log's list), and ``views-check`` fails on it; the comparison at FF was
