@@ -36,13 +36,21 @@ flow-grt:
 flow-route:
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO on the routed database for the last setup and hold misses: threshold voltage swaps only, on the parasitics
-# of the routed wires, so that no wire moves; its database takes the place of the route stage's, so that the final
-# stage starts from it
+# ECO on the routed database: far clock sinks, slew, setup and hold repaired on the parasitics of the routed wires,
+# with only the changed nets routed again; then threshold voltage swaps on a new extraction, which move no wire.
+# Its database takes the place of the route stage's, so that the final stage starts from it.
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/quickstep_rf/base
+ECO_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+# With jemalloc the router's pin access took 2 min 41 s and 2.8 GB on R23's ECO, against 4 min 45 s and 7.1 GB.
+ROUTE_MALLOC = $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 flow-eco:
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+	LD_PRELOAD=$(ROUTE_MALLOC) $(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	ECO_DB=5_4_eco_route.odb ECO_SPEF=5_4_eco_route.spef \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_route_extract
+	ECO_DB=5_4_eco_route.odb ECO_SPEF=5_4_eco_route.spef \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 

@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] eco_load.tcl]
 # read again after each round of swaps: without that the slack after 715 swaps on R12 read -1,241 ps, and -192.8 ps
 # in a new session.
 proc read_parasitics {} {
-  read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_before.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef -corner slow $::eco_spef
+  read_spef -corner fast $::eco_spef
 }
 read_parasitics
 
@@ -19,10 +19,10 @@ proc eco_report {label} {
 eco_report before
 
 # threshold voltage swaps
-# The detailed router cannot route a few nets alone: each run reroutes the whole die. The ECO therefore changes only
-# the threshold voltage of cells, whose three variants share one layout, so that every wire stays as routed. Setup
-# misses at SS take SLVT along their paths, within a share of SLVT that stays well under the specification's
-# limit. Hold misses at FF take slower variants on cells whose setup slack at SS can carry them.
+# This last step changes only the threshold voltage of cells, whose three variants share one layout, so that every
+# wire stays as routed and the extraction before it still holds. Setup misses at SS take SLVT along their paths,
+# within a share of SLVT that stays well under the specification's limit. Hold misses at FF take slower variants on
+# cells whose setup slack at SS can carry them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set slvt_limit 0.22

@@ -1,0 +1,138 @@
+# far clock sinks
+# The tree builder leaves some registers far from the leaf buffer that drives them, up to 68 um where the other
+# loads of the leaf are within 8 um, and their clock then comes late and slow. Each register more than 30 um from
+# its leaf is moved to the nearest leaf under the same clock gate (or the same ungated tree) whose output arrives
+# within 15 ps of its own leaf's. Registers with no such leaf within 15 um get a copy of their leaf, placed at
+# their centre and driven from the leaf's input, so that the long wire is one level up, where the drive is strong.
+proc clock_sink_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the clock gate or port at the top of a buffered branch
+proc clock_sink_root {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [clock_sink_driver $net]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return unknown
+}
+
+proc clock_sink_distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / 1000.0}]
+}
+
+proc clock_sink_arrival {inst} {
+  return [get_property [sta::find_pin [$inst getName]/Y] arrival_max_rise]
+}
+
+proc repair_far_clock_sinks {limit reach window} {
+  set block [ord::get_db_block]
+
+  # leaf buffers by branch
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_sink_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isSequential]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} continue
+    dict lappend leaves [clock_sink_root [[$inst findITerm A] getNet]] $inst
+  }
+
+  set moved 0
+  set copies 0
+  set far 0
+  dict for {root insts} $leaves {
+    foreach leaf $insts {
+      set net [[$leaf findITerm Y] getNet]
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set arrival [clock_sink_arrival $leaf]
+      set stranded {}
+      foreach iterm [$net getITerms] {
+        set register [$iterm getInst]
+        if {$register eq $leaf || ![[$register getMaster] isSequential]} continue
+        lassign [$register getLocation] x y
+        if {[clock_sink_distance $leaf $x $y] <= $limit} continue
+        incr far
+
+        set best NULL
+        set best_distance $reach
+        foreach other $insts {
+          if {$other eq $leaf} continue
+          set distance [clock_sink_distance $other $x $y]
+          if {$distance >= $best_distance} continue
+          if {abs([clock_sink_arrival $other] - $arrival) > $window} continue
+          set best $other
+          set best_distance $distance
+        }
+        if {$best ne "NULL"} {
+          $iterm disconnect
+          $iterm connect [[$best findITerm Y] getNet]
+          incr moved
+        } else {
+          lappend stranded $iterm
+        }
+      }
+
+      # a copy of the leaf for each group of stranded registers
+      while {[llength $stranded] > 0} {
+        set first [lindex $stranded 0]
+        lassign [[$first getInst] getLocation] x0 y0
+        set group {}
+        set rest {}
+        foreach iterm $stranded {
+          lassign [[$iterm getInst] getLocation] x y
+          if {(abs($x - $x0) + abs($y - $y0)) / 1000.0 <= $reach} {
+            lappend group $iterm
+          } else {
+            lappend rest $iterm
+          }
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set name "[$leaf getName]_far$copies"
+        set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+        set copy_net [odb::dbNet_create $block ${name}_clk]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        incr moved [llength $group]
+        incr copies
+        set stranded $rest
+      }
+    }
+  }
+  puts "clock sinks: $far registers over $limit um from their leaf, $moved moved, $copies leaf copies"
+  return [list $far $moved $copies]
+}
