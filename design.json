@@ -14,6 +14,7 @@
     "rtl/qs_alu_return.sv",
     "rtl/qs_tex_return.sv",
     "rtl/qs_select_register.sv",
+    "rtl/qs_select_load_register.sv",
     "rtl/qs_tex_request.sv",
     "rtl/quickstep_rf.sv"
   ],

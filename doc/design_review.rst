@@ -8,7 +8,7 @@ second. Rows F1 to F12 were found while the specification was written, by
 working pin counts, areas, budgets and hazards through it. Rows A1 to A13
 are the changes to the architecture made since, each for a failing case of
 a placed run, a timing estimate or the bench, and they were reviewed in the
-same way. Row M1 is the finding of the protocol models. Rows W1 to W18 are
+same way. Row M1 is the finding of the protocol models. Rows W1 to W19 are
 weaknesses found by reasoning and by the checks. The fixes are in the
 specification and the interface specification, except where a row says
 otherwise.
@@ -813,6 +813,58 @@ Weaknesses
        30 of 30, control mutants 20 of 20 with 2 proved equivalent. No
        placement has been run with it yet.
 
+   * - W19
+     - high
+     - With the output register and its selects moved to the west pins
+       (``PORT_MOVE=outputs``), global routing overflowed in the west
+       column twice. R18 was stopped at extra iteration 12 of 30, and R20
+       at iteration 16 with an overflow of 20,100, 16,980 and 13,978 at
+       iterations 5, 10 and 15. At iteration 5, 2,829 of it lay within
+       20 um of the west edge and 8,864 from 20 to 40 um, on the nets of
+       ``u_tex_request.u_port`` and their neighbours. The transfer value
+       took the waiting entry or the write ports' first request and the
+       hold value the first request, so both 512-bit buses ran into a
+       16 um column that also carries the texture return.
+     - One 512-bit request (``next_data``) and its tag reach the output
+       register: the waiting entry when the queue takes it, otherwise the
+       write ports' first request. The transfer value is ``next_data``
+       when ``take_waiting`` or ``take_first`` is high, and the hold value
+       when ``load_first`` is high. Otherwise both are the presented
+       request. The transfer value equals the old one by the order of the
+       selects. The hold value does too, because ``load_first`` needs
+       ``pending`` low while ``take_waiting`` needs ``waiting``
+       (``count[1]``) and a pop, each of which implies ``pending``, so
+       ``next_data`` is ``first_data`` whenever ``load_first`` is high.
+       The block is therefore unchanged in every cycle. The two muxes
+       against the presented request sit with the register in a kept
+       module (``qs_select_load_register``) around the kept
+       ``qs_select_register``, so ``tex_req_ready`` remains the last
+       select and synthesis cannot fold the hold value back onto the write
+       ports. The tag has an instance of its own (``u_port_tag``) that
+       loads zero in reset, as before. The output move takes only two
+       levels of gates in front of the register, which would leave the
+       hold mux and half of the transfer mux of every bit inward, so it
+       must take the module's cells whole.
+     - Equivalence of the queue before and after with Yosys (``equiv_make``,
+       ``equiv_simple``, ``equiv_induct``, a script run once and not kept in
+       the repository): 5,730 of 5,730 matched signal bits
+       proved. A copy that gives the write ports priority in ``next_data``
+       leaves 1,024 of them unproven. Assertion in ``qs_tex_request`` that
+       ``load_first`` and ``take_waiting`` are never high together. A copy
+       with ``load_first`` also high on a pop fails it in 7 of the queue
+       bench's 10 cases, and that bench now fails a case on any assertion. The
+       queue's own bench, the four-state check on the RTL and ``make test``:
+       passed, 520.6 operations and 262.5 requests per kilocycle, latency 6
+       and 3 in every bank, lines 409 of 409, branches 148 of 148. The mutant
+       draw follows the RTL and changed: mutants 29 of 30, control mutants 19
+       of 20 with 2 proved equivalent. One survivor inverts a tag bit that the
+       register keeps while ``tex_req_ready`` is high without a pop. In the
+       block that happens only while ``tex_req_valid`` is low, and case
+       ``port_enable_low`` of the queue's own bench catches it, but the
+       block's bench does not, which stays a listed weakness. The other is
+       the fill compare of W2. Synthesis: 69,772 cells (69,378 before), with
+       4,438 in ``u_port`` and 43 in ``u_port_tag``. Not yet placed or routed.
+
 Runs
 ----
 
@@ -859,17 +911,17 @@ Runs
      - S2, F1, F2, A5, A12
      - passed
    * - coverage and mutants
-     - W2, W3, W9, W14, W16, W17, W18
-     - passed: lines (409) and branches (154) 100%, mutants 30 of 30,
-       control mutants 20 of 20 with 2 proved equivalent
+     - W2, W3, W9, W14, W16, W17, W18, W19
+     - passed: lines (409) and branches (148) 100%, mutants 29 of 30,
+       control mutants 19 of 20 with 2 proved equivalent
    * - queue's own bench, 10 cases
-     - W15, W16, W17, W18
+     - W15, W16, W17, W18, W19
      - passed
    * - protocol models
      - R1, S1, M1
      - passed
    * - four-state check
-     - A13, W4, W5
+     - A13, W4, W5, W19
      - passed on the RTL and on R11's final netlist
    * - scan shift simulation
      - W6

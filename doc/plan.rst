@@ -274,6 +274,10 @@ Units
      - Register whose next value is chosen by a late select, kept as a
        hierarchy of its own through synthesis.
      - the register
+   * - ``qs_select_load_register``
+     - ``qs_select_register`` whose two next values are each its data input
+       or its own value, kept as a hierarchy of its own through synthesis.
+     - the register
    * - ``qs_sram_256x128``
      - Wrapper of one ``fakeram_256x128``.
      - the macro
@@ -473,30 +477,36 @@ request stays unchanged while it is presented.
 A request written at an edge is presented from that edge on when the queue
 was empty or its last request was taken at the same edge.
 
-At a transfer the output register takes the request in the entry at the
-read pointer, or, when no entry holds one, the first request written at the
-same edge. That request was also written into an entry, and the read pointer
+At a transfer the output register takes the request in the entry at the read
+pointer, or, when no entry holds one, the first request written at the same
+edge. That request was also written into an entry, and the read pointer
 steps past it, so the entry enables never depend on ``tex_req_ready``. The
 next values of the output register for a transfer and for a hold are built
 from registers and the write ports, and ``tex_req_ready`` selects between
-them last. The queue pops only while it holds a request and its port is
-enabled (``rst_n`` and ``rst_q`` high). In a cycle without a pop the next
-value for a transfer equals the one for a hold, because ``tex_req_ready``
-can be high while the port is disabled, as in the first cycle of a reset,
-and the read pointer and the count then stay. The pop enters the selects
-of the transfer value ahead of ``tex_req_ready``, which remains the last
-select.
-The register is a hierarchy of its own (``qs_select_register``)
-because flat synthesis turned the hold into a load enable and, in a trial
-mapping with the flow's ABC script, put the select four to five cells ahead
-of the data input, even with both next values kept as nets. It has no clock
-gate, since an enable from the pin would have less time than the data input.
-Besides that select, ``tex_req_ready`` reaches the read pointer, the port copy of
-the valid and a pop flag. The count of requests takes the pop one edge
-later, from the pop flag, as the places in use do. Assertions in
-``qs_tex_request`` check the two pointers against the count, that no
-request is written into a full queue, and that ``tex_req_valid`` is high
-only while the queue is out of reset and its port is enabled.
+them last. Each is either the presented request or one next request, which
+is the waiting entry when the queue takes it and otherwise the first request
+written, so only one 512-bit request and its tag reach the register. A load
+into an empty queue never coincides with taking a waiting entry, so the hold
+needs no other source. The queue pops only while it holds a request and its
+port is enabled (``rst_n`` and ``rst_q`` high). In a cycle without a pop the
+next value for a transfer equals the one for a hold, because
+``tex_req_ready`` can be high while the port is disabled, as in the first
+cycle of a reset, and the read pointer and the count then stay. The pop
+enters the selects of the transfer value ahead of ``tex_req_ready``, which
+remains the last select. The register and the two choices against its own
+value are a hierarchy of their own (``qs_select_load_register``), around a
+kept ``qs_select_register``, because flat synthesis turned the hold into a
+load enable and, in a trial mapping with the flow's ABC script, put the
+select four to five cells ahead of the data input, even with both next
+values kept as nets. It has no clock gate, since an enable from the pin
+would have less time than the data input. Besides that select,
+``tex_req_ready`` reaches the read pointer, the port copy of the valid and a
+pop flag. The count of requests takes the pop one edge later, from the pop
+flag, as the places in use do. Assertions in ``qs_tex_request`` check the
+two pointers against the count, that no request is written into a full
+queue, that a load into an empty queue never meets a waiting entry being
+taken, and that ``tex_req_valid`` is high only while the queue is out of
+reset and its port is enabled.
 
 A counter holds the places in use plus those reserved. A lane-3 grant and
 the dispatch of a sample or coordinate bundle each reserve one place. Lane 3

@@ -28,10 +28,10 @@ module qs_tex_request (
 
   logic [511:0]       port_data;
   logic [4:0]         port_tag;
-  logic [511:0]       data_pop;
-  logic [511:0]       data_hold;
-  logic [4:0]         tag_pop;
-  logic [4:0]         tag_hold;
+  logic [511:0]       next_data;
+  logic [4:0]         next_tag;
+  logic               tag_take;
+  logic               tag_load;
   logic               valid_port;
   logic               valid_hold;
   logic               valid_pop;
@@ -57,6 +57,7 @@ module qs_tex_request (
   logic               load_first;
   logic               take_waiting;
   logic               take_first;
+  logic               take_next;
   logic               store_a;
   logic               store_b;
   logic               store_any;
@@ -184,35 +185,54 @@ module qs_tex_request (
   assign waiting_tag = read_pointer ? entry_tag[1] : entry_tag[0];
 
   // output register
-  // tex_req_ready selects last, between two next values built from registers and the write ports. The register
-  // is a hierarchy of its own, because flat synthesis turned the hold into a load enable and mapped the select up
-  // to five cells before the data input, even with both next values kept as nets. It has no clock gate, since an
-  // enable from the pin would have less time than the data input. The transfer value equals the hold value
-  // unless the queue pops, because tex_req_ready can be high while port_enable is low and the pointers stay.
+  // tex_req_ready selects last, between a transfer value and a hold value, each either next_data or the register's
+  // own value. The register is a hierarchy of its own, because flat synthesis turned the hold into a load enable and
+  // mapped the select up to five cells before the data input. It has no clock gate, since an enable from the pin
+  // would have less time than the data input. A transfer takes next_data only when the queue pops or is empty,
+  // because tex_req_ready can be high while port_enable is low and the pointers stay.
+  // The hold value also takes next_data, not first_data, so that one 512-bit bus reaches the register at the west
+  // pins, where two overflowed global routing (R18, R20). A load into an empty queue never meets a waiting entry
+  // being taken, so next_data is then first_data.
   assign load_first = ~pending & any_write;
   assign take_waiting = waiting & popping;
   assign take_first = any_write & (popping | ~pending);
-  assign data_pop = take_waiting ? waiting_data : (take_first ? first_data : port_data);
-  assign data_hold = load_first ? first_data : port_data;
-  assign tag_pop = reset_n ? (take_waiting ? waiting_tag : (take_first ? first_tag : port_tag)) : 5'd0;
-  assign tag_hold = reset_n ? (load_first ? first_tag : port_tag) : 5'd0;
+  assign take_next = take_waiting | take_first;
+  assign next_data = take_waiting ? waiting_data : first_data;
 
-  qs_select_register #(
-    .WIDTH (517)
+  qs_select_load_register #(
+    .WIDTH (512)
   ) u_port (
-    .clk    (clk),
-    .select (tex_req_ready),
-    .d_one  ({tag_pop, data_pop}),
-    .d_zero ({tag_hold, data_hold}),
-    .q      ({port_tag, port_data})
+    .clk       (clk),
+    .select    (tex_req_ready),
+    .load_one  (take_next),
+    .load_zero (load_first),
+    .d         (next_data),
+    .q         (port_data)
   );
 
-  // the pointers against the count, which takes each pop one edge later, and no request presented unless the
-  // queue can pop
+  // the tag alone loads zero in reset
+  assign next_tag = reset_n ? (take_waiting ? waiting_tag : first_tag) : 5'd0;
+  assign tag_take = take_next | ~reset_n;
+  assign tag_load = load_first | ~reset_n;
+
+  qs_select_load_register #(
+    .WIDTH (5)
+  ) u_port_tag (
+    .clk       (clk),
+    .select    (tex_req_ready),
+    .load_one  (tag_take),
+    .load_zero (tag_load),
+    .d         (next_tag),
+    .q         (port_tag)
+  );
+
+  // the pointers against the count, which takes each pop one edge later, the hold value of the output register, and
+  // no request presented unless the queue can pop
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert ((read_pointer != write_pointer) == (count == 2'd2)) else $error("tex_request: pointers off the count");
       assert ({1'b0, count} + {1'b0, writes} <= 3'd3) else $error("tex_request: write into a full queue");
+      assert (!(load_first && take_waiting)) else $error("tex_request: empty-queue load with an entry taken");
     end
     if (tex_req_valid) begin
       assert (reset_n && port_enable) else $error("tex_request: request presented while the queue cannot pop");
