@@ -75,17 +75,21 @@ foreach bterm [$block getBTerms] {
   if {$register eq "NULL"} continue
   incr registers
 
-  # gates in front of the data input, two deep
-  set data_net [[$register findITerm D] getNet]
-  set front [output_own_driver $data_net $register]
-  if {$front ne "NULL"} {
-    lappend cells $front
-    foreach input [output_signal_inputs $front] {
-      set gate [output_own_driver $input $front]
-      if {$gate ne "NULL"} {
-        lappend cells $gate
+  # gates in front of the data input that serve it alone, up to four deep, which takes the transfer and hold
+  # muxes of the texture request register whole
+  set front_nets [list [list [[$register findITerm D] getNet] $register]]
+  for {set depth 0} {$depth < 4 && [llength $front_nets] > 0} {incr depth} {
+    set next {}
+    foreach item $front_nets {
+      lassign $item input load
+      set gate [output_own_driver $input $load]
+      if {$gate eq "NULL"} continue
+      lappend cells $gate
+      foreach gate_input [output_signal_inputs $gate] {
+        lappend next [list $gate_input $gate]
       }
     }
+    set front_nets $next
   }
   lappend cells $register
 
