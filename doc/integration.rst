@@ -210,6 +210,14 @@ the abstract LEF, the netlist with the scan chains and the SDC from the
 typical session, and Liberty and SPEF at the slow, typical and fast
 corners. Figures that rest on the typical-only macro model are estimates.
 
+The shift-mode SDC holds ``scan_en`` at 1 on the SE pins of the scan flops,
+not on the port. The kit's ICG model gives its rising CLK to GCLK arc no
+condition and its falling arc the condition ``(ENA) + (!ENA * SE)``, so
+OpenSTA with the stock libraries drops the rising arc while SE is held at 1,
+and every register behind a clock gate loses its clock. A chip-level shift
+analysis with those libraries must hold the enable the same way, with the
+gates' ENA and SE checks disabled as the SDC does.
+
 The block is not signed off. Every open item of the sign-off stands in
 signoff/pending with its figure and run.
 
