@@ -41,7 +41,8 @@ flow-route:
 # Its database takes the place of the route stage's, so that the final stage starts from it.
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/quickstep_rf/base
 ECO_SCRIPTS = $(FLOW_ROOT)/flow/scripts
-# With jemalloc the router's pin access took 2 min 41 s and 2.8 GB on R23's ECO, against 4 min 45 s and 7.1 GB.
+# With jemalloc the router's pin access took 2 min 41 s on R23's ECO against 4 min 45 s, and its memory came back
+# between tiles: 39.6 GB at the peak of the 0th iteration, where without it the trial passed 36 GB at 13%.
 ROUTE_MALLOC = $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 flow-eco:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract

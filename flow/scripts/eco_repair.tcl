@@ -68,6 +68,47 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# nets beside the new and resized cells
+# With only the changed nets stripped, the router stopped in its third pass on R23 with DRT-1231, a pin without
+# access point on an unchanged register beside a new cell. Every net on a cell within 3 um of a new or resized
+# cell is therefore stripped and routed again too.
+set bin 5000
+set bins [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $inst
+}
+set beside [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - 3000}]
+  set x1 [expr {[$box xMax] + 3000}]
+  set y0 [expr {[$box yMin] - 3000}]
+  set y1 [expr {[$box yMax] + 3000}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx $by"]} continue
+      foreach other [dict get $bins "$bx $by"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+        dict set beside [$other getName] $other
+      }
+    }
+  }
+}
+set beside_nets [dict create]
+dict for {name inst} $beside {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set beside_nets [$net getName] $net
+    }
+  }
+}
+puts "eco route: [dict size $beside] cells beside new or resized cells, [dict size $beside_nets] nets on them"
+
 # wires of the changed nets
 # The detailed router keeps every wire it finds, so a net whose pins changed or moved is stripped of its old wire
 # and routed again from its new guide.
@@ -75,7 +116,8 @@ set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [eco_net_signature $net]} continue
+  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [eco_net_signature $net]
+      && ![dict exists $beside_nets $name]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
