@@ -844,7 +844,8 @@ Weaknesses
        loads zero in reset, as before. The output move takes only two
        levels of gates in front of the register, which would leave the
        hold mux and half of the transfer mux of every bit inward, so it
-       must take the module's cells whole.
+       must take the module's cells whole; it now takes the gates that serve
+       the register alone up to four deep.
      - Equivalence of the queue before and after with Yosys (``equiv_make``,
        ``equiv_simple``, ``equiv_induct``, a script run once and not kept in
        the repository): 5,730 of 5,730 matched signal bits
@@ -863,7 +864,9 @@ Weaknesses
        ``port_enable_low`` of the queue's own bench catches it, but the
        block's bench does not, which stays a listed weakness. The other is
        the fill compare of W2. Synthesis: 69,772 cells (69,378 before), with
-       4,438 in ``u_port`` and 43 in ``u_port_tag``. Not yet placed or routed.
+       4,438 in ``u_port`` and 43 in ``u_port_tag``. Run R24 with the output
+       move: no overflow at global route, -18.8 ps setup and -7.0 ps hold after
+       the global-route repair; not yet detail-routed.
 
 Runs
 ----

@@ -42,9 +42,10 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(QS_ROOT)/flow/scripts/place_post.tcl
-# The texture request output registers stay where the placer puts them. Moved to their pins (PORT_MOVE=outputs),
-# they left global routing with overflow in the west column after 15 extra iterations (R20).
-export PORT_MOVE ?= 0
+# The texture request output register moves to its pins with its muxes (PORT_MOVE=outputs), so that tex_req_ready
+# and tex_req_data stay short. With one request bus into it (W19), global routing ended with no overflow (R24);
+# with two it overflowed in the west column (R20).
+export PORT_MOVE ?= outputs
 export POST_RESIZE_TCL = $(QS_ROOT)/flow/scripts/supplies.tcl
 
 # clock tree

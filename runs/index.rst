@@ -212,6 +212,26 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - not routed
      - 69,378 synthesized
      - 50% placed
+   * - R23
+     - 7329c8b
+     - ECO stage with routing (6a9bc65, then 37be710) on R21's route; first route stopped with DRT-1231 in the router's 2nd iteration, second attempt not ended
+     - -121.4 routed before, -100.7 after repair (changed nets without wire)
+     - -70.1 routed before, -33.6 after repair
+     - -30.7 after repair
+     - not rerun
+     - 1,888 after the 1st iteration of the first attempt
+     - R21's 83,536 plus 458 added by the repair (26 slew, 392 hold buffers, 40 leaf copies)
+     - not recorded
+   * - R24
+     - 33987a8 (W19)
+     - synthesis to global route at 79b3d1f with the output move, 4 threads
+     - -240.3 placed, -16.4 after the tree, -18.8 after global-route repair
+     - -73.9 ps after global-route repair
+     - -7.0 after global-route repair
+     - 0 after 9 extra iterations
+     - not routed
+     - 69,772 synthesized, 83,817 after global-route repair
+     - not recorded
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
@@ -220,5 +240,5 @@ R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gat
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
 R15 release attempt with the port registers at their pins, R16 release run with the read
 pointer copies, R17 placement of the texture queue with an output register, R18 output registers moved to
-their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move. The collector count is sized in
+their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route. The collector count is sized in
 sizing_collectors.rst.

@@ -6,8 +6,8 @@ banks. It collects up to three 512-bit sources for each decoded operation and ha
 to the ALU on a 1,536-bit bus, writes ALU results and out-of-order texture returns back,
 sends texture coordinates to the shared texture unit, and forwards results and returned
 texels to the operations that wait for them. It is one flat block in ASAP7 at 1.0 GHz with
-`COLLECTORS` = 2 operand collectors: 69,378 cells after synthesis at the current RTL
-(run R21, commit 8a098c9).
+`COLLECTORS` = 2 operand collectors: 69,772 cells after synthesis at the current RTL
+(review W19), 69,378 at the RTL of run R21 (commit 8a098c9).
 
 ![Routed layout, run R21](doc/images/routed_r21.png)
 
@@ -25,20 +25,25 @@ route stage from the global-route database, the ECO, the final stage and the sig
 checks (runs/r21_release_run.rst). The route converged to 0 violations. Its sign-off
 checks, run again at commit 3171715 (same flow, RTL and configuration, stale pending rows
 removed), end in **SIGNOFF OPEN**: 24 checks pass, routing, DRC and LVS among them, and
-slack, clocks and electrical are open. The project's scan shift test fails on one chain.
+slack, clocks and electrical are open. The project's scan shift test, corrected for a race
+of its zero-delay simulation, passes on R21's final netlist.
 
-Bench, coverage and mutant figures come from `make test` at 7329c8b (the current RTL).
-Layout figures name their run; R12 is the last complete run on the frozen RTL.
+The layout figures are those of the RTL before review W19, which changes the texture
+request queue's structure and nothing it does, cycle for cycle; W19 has been placed
+(run R24) but not routed. Bench, coverage and mutant figures come from `make test` on the
+W19 RTL (the files of commit 33987a8). Layout figures name their run; R12 is the last
+complete run on the frozen RTL. Run R23, the ECO stage with routing on R21's route, has
+not reached sign-off (runs/r23_eco_with_routing.rst).
 
 | target | limit | result | run | commit |
 | --- | --- | --- | --- | --- |
-| operations per kilocycle, workload at ALU latency 6 | >= 500 | 520.6 | make test, bench workload | 7329c8b |
-| texture requests per kilocycle | >= 250 | 262.5 | make test, bench workload | 7329c8b |
-| texture returns per kilocycle | >= 250 | 256.0 | make test, bench workload | 7329c8b |
-| operation latency, every bank | <= 6 cycles | 6 (each bank 6) | make test, bench latency | 7329c8b |
-| texture return latency | <= 4 cycles | 3 (each bank 3) | make test, bench latency | 7329c8b |
-| mutants caught | 85%, control 70% | 30 of 30, 20 of 20 (2 more proved equivalent) | make test | 7329c8b |
-| line and branch coverage | 90% | 100% (409 lines), 100% (154 branches) | make test | 7329c8b |
+| operations per kilocycle, workload at ALU latency 6 | >= 500 | 520.6 | make test, bench workload | 33987a8 |
+| texture requests per kilocycle | >= 250 | 262.5 | make test, bench workload | 33987a8 |
+| texture returns per kilocycle | >= 250 | 256.0 | make test, bench workload | 33987a8 |
+| operation latency, every bank | <= 6 cycles | 6 (each bank 6) | make test, bench latency | 33987a8 |
+| texture return latency | <= 4 cycles | 3 (each bank 3) | make test, bench latency | 33987a8 |
+| mutants caught | 85%, control 70% | 29 of 30, 19 of 20 (2 more proved equivalent); the survivors are listed under Open | make test | 33987a8 |
+| line and branch coverage | 90% | 100% (409 lines), 100% (148 branches) | make test | 33987a8 |
 | utilization at the start, outline 1.5:1 | 47% | 47.08% at the start, 49.93% final; core 330.48 x 220.32 um, die 332.64 x 222.48 um | R21, own script | 8a098c9 |
 | SLVT share | <= 28% of cells | 10.77% of 83,536 cells | R21 final, own script | 8a098c9 |
 | cells | about 50,000 | 69,378 synthesized, 83,536 after global-route repair (R21) | R21 | 8a098c9 |
@@ -54,7 +59,7 @@ Layout figures name their run; R12 is the last complete run on the frozen RTL.
 | detailed route | no violation | 0 after the router's 7th iteration (4 h 33 min at 14 threads, peak 47.2 GB; 33,241 after the 0th, 5,055 after the 1st, 3,189 after the 2nd, 46 after the 3rd); R12 4,596 after two passes | R21 | 8a098c9 |
 | DRC, LVS | clean | drc and lvs pass every item (DRC on 157 of 782 windows) | R21 sign-off (checks at 3171715) | 8a098c9 |
 | static IR drop, bumps on M9 | <= 2% per rail | VDD 0.94% (6.6 mV), VSS 0.88% at 141.2 mW | R21 sign-off | 8a098c9 |
-| scan shift through all 16 chains | pass | FAIL: chain 9 one shift early (78 errors), the other 15 clean; cause not established (R12 passed) | R21 final netlist, own script | 8a098c9 |
+| scan shift through all 16 chains | pass | pass, 0 errors on 16 chains of 1,047 to 1,058 flops (with a 50 ps clock-to-Q in simulation; at zero delay chain 9 raced on one link) | R21 final netlist, own script at 0971c05 | 8a098c9 |
 | four-state: no unknown control output after reset | pass | pass on the RTL and the final netlist | R21, own script | 8a098c9 |
 
 The workload over simulator seeds 1 to 20 at the current RTL gave 495.9 to 520.6
@@ -72,12 +77,15 @@ mutant bars; the texture request queue's own bench (tests/tex_request, 10 cases,
 floorplan, pins, grid to M9, scan stitching by placement and again by clock leaf after
 the tree, clock tree with balanced branches, leaf buffers moved to their registers and the
 SRAM clocks hung on the register tree, timing repair at global route, and the ECO stage
-(threshold voltage swaps on the routed wires); `make signoff` end to end from a clean
+(far clock sinks, slew, setup and hold repaired on the routed wires with the changed nets
+routed again, then threshold voltage swaps; not yet run to its end, R23); `make signoff` end to end from a clean
 checkout on the frozen RTL (R12) and on the current RTL (R21, in two parts, split after
 global routing); the sign-off checks that pass on R21: design, bench, coverage, mutants,
 size, structure, placement, grid, equivalence, macros, gatesim, crossings, parasitics,
 corners, RTL, power, IR drop, sdc, constrained, exceptions, goals, and the items of
-routing, DRC and LVS; the own scripts four-state and targets (scan shift fails on R21).
+routing, DRC and LVS; the own scripts four-state, targets and scan shift on R21's
+final netlist; the hand-off views of R21, with the shift SDC equal to the project's shift
+constraints at every corner (runs/views_r21.rst).
 
 RTL changes since R12, each a row of doc/design_review.rst:
 - W10: the texture request queue reads its entries through a registered read pointer.
@@ -93,16 +101,31 @@ RTL changes since R12, each a row of doc/design_review.rst:
 - W18: `valid_port`, `popped` and the read pointer are a second kept select register,
   since synthesis had put the select five cells ahead of `valid_port` (R20: -167.2 ps
   after the tree).
+- W19: one 512-bit request bus reaches the texture request output register, with the
+  transfer and hold muxes in a kept module around the select register, so that the
+  output move meets one bus in the west column instead of two; equivalent cycle for
+  cycle, with an assertion that an empty-queue load never meets a waiting entry being
+  taken.
 
 What the runs since R16 show (runs/r20_release_run_output_move.rst,
 runs/r21_release_run.rst):
 - R20 moved the texture request output registers to their pins. The outputs were met,
   but global routing could not clear the west column (13,978 overflow after 15 extra
   iterations, 12,700 of it within 40 um of the west edge), and the run was stopped. R18
-  had ended the same way. The move is off by default again.
+  had ended the same way.
 - In R20 `remove_buffers`, given 61 names inside the placement hook, removed 18,865
   buffers. The tree buffers are now taken out in the database. R19's loss had the same
   cause (30,700 buffers removed).
+- R24 ran the W19 RTL with the move, which now takes the register's muxes along, to
+  global routing: 0 overflow after 9 extra iterations, none of the congestion near the
+  west edge, and -18.8 ps setup (4 endpoints) and -7.0 ps hold after the global-route
+  repair, against R21's -107.4 ps. The worst path is now the bank arbiter's `lane_sel`
+  into the moved register. The move is the flow's default again
+  (runs/r24_w19_output_move.rst).
+- R23 ran the new ECO stage on R21's route: the repair took routed setup from -121.4 to
+  -100.7 ps (every endpoint but `tex_req_ready`'s), moved 210 far clock sinks and cut
+  slew misses from 164 to 37 pins by its own timing, but its route did not end in the
+  session (runs/r23_eco_with_routing.rst).
 - R22 placed the W18 RTL with the move and with `tex_req_ready`'s tree built after it
   (22 leaves under 4 branches): -178.6 ps against R20's -642.0 ps.
 - R21, without the move, reached global routing with no overflow. Its setup miss is
@@ -122,32 +145,34 @@ runs/r21_release_run.rst):
 
 Open (each stands in signoff/pending or the design review with its figure):
 - Setup on the texture request port: -100.3 ps at SS by sign-off in R21, on
-  `tex_req_ready`'s tree to the output register's selects. The fix is the selects beside
-  the ready pin, which needs the output move without its congestion.
+  `tex_req_ready`'s tree to the output register's selects. The fix is W19 with the
+  output move, now the default; R24 reached global routing with it at -18.8 ps, and its
+  route, ECO and sign-off are the next run.
 - Hold at FF on the texture return inputs: -22.5 ps (121 endpoints) in R21; the ECO found
   no cell to slow with setup left.
 - Slew: 148 pins over 320 ps at SS in R21 (worst 388 ps); the ECO does not repair slew.
 - Clocks: port skew 104.5 ps at SS (238 port registers over 50 ps) and clock-pin slew
   122.6 ps on 43 pins in R21, from registers far from their leaf buffers at the tree; the
   fix (reassigning far sinks to a nearer leaf, or splitting such clusters) is not yet run.
-- Scan shift: chain 9 of R21's final netlist shifts one flop short in the zero-delay
-  simulation (78 errors); sign-off's timing shows no hold miss on a scan link; the cause
-  is not established.
 - Time and memory: a complete `make signoff` takes longer than one working session
   (route stage 4 h 43 min at 14 threads), and the router needs 47.2 GB at its peak.
-- Hand-off views of R21 were built and read back; the functional hand-off SDC gives the
-  flow SDC's slacks at SS, TT and FF, but the shift mode's leaves 17,920 endpoints
-  unconstrained and `make views-check` fails on it (runs/views_r21.rst). The floorplan
-  note's tables come from R21's final database.
+- The ECO stage with routing (R23) has not run to its end. Its first route stopped in
+  the router's 2nd iteration with DRT-1231 after 2 h 12 min (0th iteration 58 min, 1st
+  64 min, 1,888 violations left); the router's 0th iteration goes over the whole die
+  even when every wire is kept. The second attempt strips the nets beside new cells too.
 - Release 1.0: not made; the release bars of the sign-off command allow nothing open.
 - The cell count is well above the requirement's 50,000 (review W8); the corrected
   estimate is about 70,000 synthesized and 92,000 routed (runs/sizing_collectors.rst).
 - The throughput margin is thin (review W1, figures above).
 - Weakness of the queue bench: `port_enable` has no effect inside the queue beyond the
   pop (an equivalent mutant).
+- Surviving mutants of `make test` at the W19 RTL: a tag bit that the output register
+  keeps while `tex_req_ready` is high without a pop (seen by the block only while
+  `tex_req_valid` is low; the queue bench's case `port_enable_low` catches it, the block's
+  bench does not), and the scoreboard fill compare of W2.
 - The tree builder of the output move (flow/scripts/output_registers.tcl) repeats the
   buffer and centre steps of cts_post.tcl and clock_leaves.tcl, as `duplicates` lists.
-  They were not folded into one place, so that the flow files stay those of R21's commit.
+  They were not folded into one place.
 
 ## Use
 
