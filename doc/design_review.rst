@@ -928,7 +928,10 @@ Runs
      - passed on the RTL and on R11's final netlist
    * - scan shift simulation
      - W6
-     - passed on R11's final netlist, 16 chains of 1,056 to 1,064 flops
+     - passed on R11's final netlist, 16 chains of 1,056 to 1,064 flops;
+       on R21's final netlist chain 9 raced at zero delay on one link (78
+       errors), and with a 50 ps clock-to-Q in simulation all 16 chains
+       of 1,047 to 1,058 flops pass
    * - first synthesis R01
      - R7, F3
      - made
