@@ -148,12 +148,17 @@ Open (each stands in signoff/pending or the design review with its figure):
   `tex_req_ready`'s tree to the output register's selects. The fix is W19 with the
   output move, now the default; R24 reached global routing with it at -18.8 ps, and its
   route, ECO and sign-off are the next run.
-- Hold at FF on the texture return inputs: -22.5 ps (121 endpoints) in R21; the ECO found
-  no cell to slow with setup left.
-- Slew: 148 pins over 320 ps at SS in R21 (worst 388 ps); the ECO does not repair slew.
+- Hold at FF on the texture return inputs: -22.5 ps (121 endpoints) in R21; R23's repair
+  left -30.7 ps there, since those inputs' setup leaves no room, and R24 had -7.0 ps at
+  global route.
+- Slew: 148 pins over 320 ps at SS in R21 (worst 388 ps). The ECO stage now repairs slew
+  on the routed parasitics (R23: 164 to 37 pins by its own timing), not yet through
+  sign-off; R24 at global route has slew misses on four clock gate enables of the queue's
+  second entry (up to 760 ps) and on scan enable pins.
 - Clocks: port skew 104.5 ps at SS (238 port registers over 50 ps) and clock-pin slew
-  122.6 ps on 43 pins in R21, from registers far from their leaf buffers at the tree; the
-  fix (reassigning far sinks to a nearer leaf, or splitting such clusters) is not yet run.
+  122.6 ps on 43 pins in R21, from registers far from their leaf buffers at the tree. The
+  ECO stage now moves such registers to a nearer leaf or a copy of their leaf (R23: 210
+  moved, 40 copies), not yet through sign-off.
 - Time and memory: a complete `make signoff` takes longer than one working session
   (route stage 4 h 43 min at 14 threads), and the router needs 47.2 GB at its peak.
 - The ECO stage with routing (R23) has not run to its end. Its first route stopped in
@@ -172,7 +177,8 @@ Open (each stands in signoff/pending or the design review with its figure):
   bench does not), and the scoreboard fill compare of W2.
 - The tree builder of the output move (flow/scripts/output_registers.tcl) repeats the
   buffer and centre steps of cts_post.tcl and clock_leaves.tcl, as `duplicates` lists.
-  They were not folded into one place.
+  They were not folded into one place. The ECO's clock_sinks.tcl repeats the driver
+  lookup of output_registers.tcl and clock_balance.tcl in the same way.
 
 ## Use
 
