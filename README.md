@@ -30,20 +30,20 @@ of its zero-delay simulation, passes on R21's final netlist.
 
 The layout figures are those of the RTL before review W19, which changes the texture
 request queue's structure and nothing it does, cycle for cycle; W19 has been placed
-(run R24) but not routed. Bench, coverage and mutant figures come from `make test` on the
-W19 RTL (the files of commit 33987a8). Layout figures name their run; R12 is the last
+(run R24) but not routed. Bench, coverage and mutant figures come from `make test` at
+commit 672501a (the W19 RTL of 33987a8). Layout figures name their run; R12 is the last
 complete run on the frozen RTL. Run R23, the ECO stage with routing on R21's route, has
 not reached sign-off (runs/r23_eco_with_routing.rst).
 
 | target | limit | result | run | commit |
 | --- | --- | --- | --- | --- |
-| operations per kilocycle, workload at ALU latency 6 | >= 500 | 520.6 | make test, bench workload | 33987a8 |
-| texture requests per kilocycle | >= 250 | 262.5 | make test, bench workload | 33987a8 |
-| texture returns per kilocycle | >= 250 | 256.0 | make test, bench workload | 33987a8 |
-| operation latency, every bank | <= 6 cycles | 6 (each bank 6) | make test, bench latency | 33987a8 |
-| texture return latency | <= 4 cycles | 3 (each bank 3) | make test, bench latency | 33987a8 |
-| mutants caught | 85%, control 70% | 29 of 30, 19 of 20 (2 more proved equivalent); the survivors are listed under Open | make test | 33987a8 |
-| line and branch coverage | 90% | 100% (409 lines), 100% (148 branches) | make test | 33987a8 |
+| operations per kilocycle, workload at ALU latency 6 | >= 500 | 520.6 | make test, bench workload | 672501a |
+| texture requests per kilocycle | >= 250 | 262.5 | make test, bench workload | 672501a |
+| texture returns per kilocycle | >= 250 | 256.0 | make test, bench workload | 672501a |
+| operation latency, every bank | <= 6 cycles | 6 (each bank 6) | make test, bench latency | 672501a |
+| texture return latency | <= 4 cycles | 3 (each bank 3) | make test, bench latency | 672501a |
+| mutants caught | 85%, control 70% | 29 of 30, 19 of 20 (2 more proved equivalent); the survivors are listed under Open | make test | 672501a |
+| line and branch coverage | 90% | 100% (409 lines), 100% (148 branches) | make test | 672501a |
 | utilization at the start, outline 1.5:1 | 47% | 47.08% at the start, 49.93% final; core 330.48 x 220.32 um, die 332.64 x 222.48 um | R21, own script | 8a098c9 |
 | SLVT share | <= 28% of cells | 10.77% of 83,536 cells | R21 final, own script | 8a098c9 |
 | cells | about 50,000 | 69,378 synthesized, 83,536 after global-route repair (R21) | R21 | 8a098c9 |
