@@ -57,5 +57,11 @@ at global route is over the limit on four clock gate enables of the queue's seco
 (up to 760 ps) and on scan enable pins (about 410 ps). The placed database passes the
 project's floorplan check.
 
+.. image:: ../doc/images/global_route_r24.png
+
+R24's global-route database (``make picture``; cells only, no wires): the texture
+request output register and its muxes fill the west column below the return pins, at
+the lower left, beside the ``tex_req_*`` pins.
+
 Not run: detailed routing, the ECO and sign-off of this placement, which take longer
 than the rest of the session.

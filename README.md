@@ -46,7 +46,7 @@ not reached sign-off (runs/r23_eco_with_routing.rst).
 | line and branch coverage | 90% | 100% (409 lines), 100% (148 branches) | make test | 672501a |
 | utilization at the start, outline 1.5:1 | 47% | 47.08% at the start, 49.93% final; core 330.48 x 220.32 um, die 332.64 x 222.48 um | R21, own script | 8a098c9 |
 | SLVT share | <= 28% of cells | 10.77% of 83,536 cells | R21 final, own script | 8a098c9 |
-| cells | about 50,000 | 69,378 synthesized, 83,536 after global-route repair (R21) | R21 | 8a098c9 |
+| cells | about 50,000 | 69,378 synthesized, 83,536 after global-route repair (R21); 69,772 synthesized and 83,817 after global-route repair at the W19 RTL (R24, 79b3d1f) | R21, R24 | 8a098c9, 79b3d1f |
 | setup at SS, func mode | >= 0 | -100.3 ps, 492 of 36,430 endpoints (`tex_req_ready` to the output register's selects); output setup -50.3 ps (10); -20.1 ps at TT (168) | R21 sign-off | 8a098c9 |
 | hold at FF, both modes | >= 0 | -22.5 ps, 121 endpoints, on the texture return inputs; -5.7 ps at TT (8) | R21 sign-off | 8a098c9 |
 | setup, shift mode | >= 0 | met, +6,647.9 ps at SS | R21 sign-off | 8a098c9 |
