@@ -68,8 +68,7 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(QS_ROOT)/flow/scripts/supplies.tcl
 
 # detailed route and final stages
-# The router runs to its own end. The ECO stage after it swaps threshold voltages only, since every further run of
-# the router reroutes the whole die.
+# The router runs to its own end. The ECO stage after it routes again only the nets that its repairs changed.
 # The stage reports' metrics are left out: sign-off and the project's own report scripts read every database.
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(QS_ROOT)/flow/scripts/final_rc.tcl

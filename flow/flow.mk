@@ -33,17 +33,19 @@ flow-cts:
 flow-grt:
 	$(FLOW_MAKE) do-5_1_grt
 
+# The router runs with jemalloc where the machine has it. On R23's ECO route its pin access took 2 min 41 s against
+# 4 min 45 s, and its memory came back between tiles: 39.6 GB at the peak of the 0th iteration, where without it
+# the trial passed 36 GB at 13%. R21's route without it peaked at 47.2 GB, over the machine's memory.
+ROUTE_MALLOC = $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 flow-route:
-	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	LD_PRELOAD=$(ROUTE_MALLOC) $(FLOW_MAKE) do-5_2_route
+	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed database: far clock sinks, slew, setup and hold repaired on the parasitics of the routed wires,
 # with only the changed nets routed again; then threshold voltage swaps on a new extraction, which move no wire.
 # Its database takes the place of the route stage's, so that the final stage starts from it.
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/quickstep_rf/base
 ECO_SCRIPTS = $(FLOW_ROOT)/flow/scripts
-# With jemalloc the router's pin access took 2 min 41 s on R23's ECO against 4 min 45 s, and its memory came back
-# between tiles: 39.6 GB at the peak of the 0th iteration, where without it the trial passed 36 GB at 13%.
-ROUTE_MALLOC = $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 flow-eco:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
