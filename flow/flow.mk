@@ -46,14 +46,21 @@ flow-route:
 # Its database takes the place of the route stage's, so that the final stage starts from it.
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/quickstep_rf/base
 ECO_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+# ECO_REPAIR=0 runs the threshold voltage swaps alone on the route stage's wires, as in R21.
+ECO_REPAIR ?= 1
+ifeq ($(ECO_REPAIR),1)
+ECO_SWAP_ENV = ECO_DB=5_4_eco_route.odb ECO_SPEF=5_4_eco_route.spef
+else
+ECO_SWAP_ENV = ECO_DB=5_route.odb ECO_SPEF=5_4_eco_before.spef
+endif
 flow-eco:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+ifeq ($(ECO_REPAIR),1)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
 	LD_PRELOAD=$(ROUTE_MALLOC) $(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
-	ECO_DB=5_4_eco_route.odb ECO_SPEF=5_4_eco_route.spef \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_route_extract
-	ECO_DB=5_4_eco_route.odb ECO_SPEF=5_4_eco_route.spef \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(ECO_SWAP_ENV) $(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_route_extract
+endif
+	$(ECO_SWAP_ENV) $(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
