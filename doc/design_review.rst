@@ -532,9 +532,22 @@ Weaknesses
        candidate held in DC skips a busy entry.
      - assertion in ``qs_scoreboard`` that an allocation finds a free
        entry, which a table of 1 + C + 5 entries fails in 7 runs. Mutants:
-       passed, the entry free condition caught. Survivor 109 (the fill's
-       entry compare stuck at 1) writes only free entries' fields, which
-       nothing reads.
+       passed, the entry free condition caught. Survivor 111 (entry 6's
+       fill compare ``free_entry == e`` stuck at 1) also writes entry 6's
+       fields in every cycle in which decode holds a plain ALU operation
+       and entry 6 is free. The hazard compares gate those fields with
+       ``entry_busy``. ``qs_alu_return`` looks them up by the tag of
+       ``alu_res_ctrl`` in every cycle, but uses them only for a valid
+       result without coord. By the interface specification (section ALU
+       results) such a result belongs to a bundle taken, whose entry is
+       busy from its allocation, where both designs write the same
+       fields, until the result is written or discarded. Only a result
+       with the tag of a free entry, which the interface excludes, would
+       show the mutant, so it is equivalent at the ports and no test is
+       added. A lockstep simulation of the RTL and a copy with the mutant
+       under the block's bench (run once, not kept), 12 runs: entry 6's
+       fields differ at 13,657 edges, all with entry 6 free, and no
+       output differs at any edge.
    * - W3
      - medium
      - The inverted name compare of the registered passing rule
@@ -791,7 +804,12 @@ Weaknesses
        passes after it, with the other 9 cases. The assertion fails in the
        reset case on a copy of the queue whose ``tex_req_valid`` is not
        gated by ``port_reset_n``. ``make test`` on the new RTL: passed,
-       with the figures of W16.
+       with the figures of W16. A copy of the queue that pops whatever
+       ``port_enable`` fails ``port_enable_low`` and passes the other 9
+       cases. In a lockstep simulation of the block under its bench (run
+       once, not kept) the same copy passes all 12 runs and differs only
+       in ``tex_req_data`` and ``tex_req_tag``, at 64 edges of the reset
+       run, all with ``tex_req_valid`` low.
    * - W18
      - medium
      - After the output register of W16, ``tex_req_ready`` still reached
@@ -858,12 +876,30 @@ Weaknesses
        passed, 520.6 operations and 262.5 requests per kilocycle, latency 6
        and 3 in every bank, lines 409 of 409, branches 148 of 148. The mutant
        draw follows the RTL and changed: mutants 29 of 30, control mutants 19
-       of 20 with 2 proved equivalent. One survivor inverts a tag bit that the
-       register keeps while ``tex_req_ready`` is high without a pop. In the
-       block that happens only while ``tex_req_valid`` is low, and case
-       ``port_enable_low`` of the queue's own bench catches it, but the
-       block's bench does not, which stays a listed weakness. The other is
-       the fill compare of W2. Synthesis: 69,772 cells (69,378 before), with
+       of 20 with 2 proved equivalent. One survivor (14) inverts bit 4 of
+       the tag that ``u_port_tag`` keeps at an edge with ``tex_req_ready``
+       high and ``tag_take`` low. With ``reset_n`` high that edge comes in
+       three cases: the queue is empty, its last request leaves with no
+       write, or ``port_enable`` is low with a request queued, which in
+       the block is the edge at which ``rst_n`` is first sampled low. In
+       the first two ``tex_req_valid`` is low after the edge, and the edge
+       at which it rises again loads the new request's tag in both
+       designs. In the third ``tex_req_valid`` is already low before the
+       edge through ``rst_n``, and the next edge loads 0 through
+       ``reset_n``. The tag therefore differs only while ``tex_req_valid``
+       is low, where the interface specification (section Texture
+       requests) does not define it, so the mutant is equivalent at the
+       block's ports and no block test is added. Case ``port_enable_low``
+       of the queue's own bench catches it, since there the port is
+       disabled without the reset that follows. A lockstep simulation of
+       the RTL and a copy with the mutant under the block's bench (run
+       once, not kept), 12 runs: ``tex_req_tag`` differs at 11,149 of
+       23,808 edges, never with ``tex_req_valid`` high, and no other port
+       differs. Of the edges at which the tag is kept with
+       ``tex_req_ready`` high, 19,098 had the queue empty, 1,244 the last
+       request leaving and 1, in the reset run, the port disabled. The
+       other survivor is the fill compare of W2.
+       Synthesis: 69,772 cells (69,378 before), with
        4,438 in ``u_port`` and 43 in ``u_port_tag``. Run R24 with the output
        move: no overflow at global route, -18.8 ps setup and -7.0 ps hold after
        the global-route repair; not yet detail-routed.
@@ -916,7 +952,8 @@ Runs
    * - coverage and mutants
      - W2, W3, W9, W14, W16, W17, W18, W19
      - passed: lines (409) and branches (148) 100%, mutants 29 of 30,
-       control mutants 19 of 20 with 2 proved equivalent
+       control mutants 19 of 20 with 2 proved equivalent; survivors 14
+       and 111 are equivalent at the ports (W19, W2)
    * - queue's own bench, 10 cases
      - W15, W16, W17, W18, W19
      - passed

@@ -169,12 +169,17 @@ Open (each stands in signoff/pending or the design review with its figure):
 - The cell count is well above the requirement's 50,000 (review W8); the corrected
   estimate is about 70,000 synthesized and 92,000 routed (runs/sizing_collectors.rst).
 - The throughput margin is thin (review W1, figures above).
-- Weakness of the queue bench: `port_enable` has no effect inside the queue beyond the
-  pop (an equivalent mutant).
-- Surviving mutants of `make test` at the W19 RTL: a tag bit that the output register
-  keeps while `tex_req_ready` is high without a pop (seen by the block only while
-  `tex_req_valid` is low; the queue bench's case `port_enable_low` catches it, the block's
-  bench does not), and the scoreboard fill compare of W2.
+- Surviving mutants of `make test` at the W19 RTL, both equivalent at the block's ports
+  under the interface specification, so no block test within it can catch them (review W2
+  and W19). Mutant 14 inverts a tag bit that the output register keeps while
+  `tex_req_ready` is high without a pop, which changes `tex_req_tag` only while
+  `tex_req_valid` is low; the queue bench's case `port_enable_low` catches it. Mutant 111,
+  the fill compare of entry 6 of the ALU in-flight table, changes only that entry's fields
+  while it is free.
+- `port_enable` gates only the queue's pop. In the block it is low with the queue out of
+  reset only at the first edge of a reset, so a queue that pops regardless differs at the
+  ports only while `tex_req_valid` is low. The queue bench's case `port_enable_low` is its
+  only test (review W17).
 - The tree builder of the output move (flow/scripts/output_registers.tcl) repeats the
   buffer and centre steps of cts_post.tcl and clock_leaves.tcl, as `duplicates` lists.
   They were not folded into one place. The ECO's clock_sinks.tcl repeats the driver
