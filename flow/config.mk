@@ -65,7 +65,8 @@ export SETUP_SLACK_MARGIN = 0
 # it ran for over 2,300 moves on the texture queue's head without a gain; the queue is now read through a
 # registered pointer.
 export SKIP_INCREMENTAL_REPAIR = 0
-export POST_GLOBAL_ROUTE_TCL = $(QS_ROOT)/flow/scripts/supplies.tcl
+# The stage's own repairs leave slew over the limit, so the hook repairs slew and then hold once more.
+export POST_GLOBAL_ROUTE_TCL = $(QS_ROOT)/flow/scripts/grt_post.tcl
 
 # detailed route and final stages
 # The router runs to its own end. The ECO stage after it routes again only the nets that its repairs changed.

@@ -1,0 +1,30 @@
+# slew after the global-route repair
+# The setup repair takes buffers out of long nets and the hold repair adds loads, so the stage ended with slew
+# over the limit that its own repair_design had cleared (R25: 125 pins, up to 760 ps on the request queue's clock
+# gate enables, 410 ps on scan enable pins). Slew is repaired once more here, and hold after it.
+proc grt_post_report {label} {
+  puts "global route post: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+}
+estimate_parasitics -global_routing
+grt_post_report before
+
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+grt_post_report "after slew repair"
+
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+grt_post_report "after hold repair"
+
+# supplies of cells added by repair
+global_connect
