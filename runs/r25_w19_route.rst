@@ -141,3 +141,78 @@ contended for (R13 saw the same waits with fewer heaps). The peak fell from 47.2
 40.1 GB, and the memory now comes back inside each pass (6 to 34 GB within one, 4 to 7 GB
 between passes). The whole flow from synthesis to a converged route now takes about
 2 h 35 min at 14 threads, against about 6 h for R21.
+
+ECO and sign-off
+----------------
+
+The ECO stage ran in R21's form (``make -f flow/flow.mk flow-eco ECO_REPAIR=0``, cc22920):
+threshold voltage swaps alone on the route stage's wires. By its own extraction it took
+setup from -62.0 to +0.9 ps with 1,159 cells to SLVT (10.36% of cells), while hold went from
+-13.2 to -19.6 ps, since it slows a cell only where 20 ps of setup stay. The final stage
+took 6 min, and ``make signoff-checks JOBS=10`` 28 min for the sign-off command.
+
+.. code-block:: text
+
+   SIGNOFF OPEN quickstep_rf (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.004618 ns (at least 0), tex_ret_data[303] to u_tex_return.ret_data[303]$_DFF_P_/D; 2 of 36430 endpoints miss, by 0.005001 ns in all
+   fail hold/func/FF: -0.019606 ns (at least 0), u_alu_return.g_entry[1].g_component[0].u_data.g_group[3].data_reg[16]$_DFF_P_/QN to g_slice[0].u_slice.g_bank[1].u_sram.u_macro/wd_in[112]; 50 of 36430 endpoints miss, by 0.1942 ns in all
+   fail slew/func/TT: 142.05 ps (at most 60), u_alu_return.g_entry[0].g_component[2].u_data.g_group[2].data_reg[22]$_DFF_P_/CLK; 90 of 16903 pins over
+   fail slew/func/SS: 162 pins over; worst u_tex_request.u_port/_1902_/B 0.3858 ns (at most 0.32)
+
+.. list-table:: Sign-off, R21 against R25
+   :header-rows: 1
+
+   * - class
+     - R21 (8a098c9)
+     - R25
+   * - setup at SS, func mode
+     - -100.3 ps, 492 endpoints
+     - -4.6 ps, 2 endpoints (``tex_ret_data`` inputs)
+   * - setup at TT and FF
+     - -20.1 ps at TT
+     - +58.7 and +93.2 ps
+   * - hold at FF, both modes
+     - -22.5 ps, 121 endpoints (``tex_ret_data``)
+     - -19.6 ps, 50 endpoints (SRAM write data)
+   * - hold at SS and TT
+     - -5.7 ps at TT
+     - +4.6 and +3.8 ps
+   * - port skew
+     - 104.5 ps
+     - 40.3 ps (at most 50), passed
+   * - clock-pin slew at TT
+     - 122.6 ps, 43 pins
+     - 142.1 ps, 90 pins
+   * - slew at SS
+     - 148 pins, worst 388 ps
+     - 162 pins, worst 386 ps
+   * - routing, DRC, LVS
+     - pass
+     - pass
+   * - static IR drop
+     - 0.94%
+     - 1.16% (VDD), 1.11% (VSS)
+   * - power at TT
+     - 141.2 mW
+     - 144.2 mW
+   * - wire
+     - 1.314 m
+     - 1.350 m
+
+The W19 request bus with the output move closed the texture request port: no
+``tex_req_ready`` or ``tex_req_data`` path misses at any corner. The two setup misses are
+``tex_ret_data`` inputs into the texture return register.
+
+The hold misses moved to the SRAM write data pins. On the worst path the macro of slice 0,
+bank 1 is clocked 98 ps after the launching register of the ALU return, since the leaf that
+drives its two-buffer branch (``clkbuf_leaf_102_clk``, 127 ps from the buffer above it)
+sits at the end of a long wire. The fakeram needs 50 ps of hold, and the path already
+carries three hold buffers from global routing; there the path was met.
+
+Of the 162 slew pins at SS, 56 are inside the moved output register's muxes
+(``u_tex_request.u_port``), on the select nets of the transfer and hold muxes, and most
+others are clock gate inputs. At global routing, with the hook, 3 pins were over. The
+clock-pin slew misses are registers far from their leaf buffer (295 over 30 um at the tree),
+which the ECO stage's repair moves.
+
+The project's own checks on the final netlist were still running when this was written.
