@@ -232,6 +232,16 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - not routed
      - 69,772 synthesized, 83,817 after global-route repair
      - not recorded
+   * - R25
+     - 33987a8 (W19)
+     - sign-off, ECO with threshold voltage swaps only; synthesis to global route at 0b0b145, route from ba1af2f, 14 threads
+     - -4.6 by sign-off (-18.8 after global-route repair, -62.0 routed before the ECO)
+     - -0.005 by sign-off
+     - -19.6 by sign-off
+     - 0 after 9 extra iterations
+     - 0 after 8 router iterations (1 h 38 min), sign-off drc passes
+     - 69,772 synthesized, 83,844 final
+     - not recorded
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
@@ -240,5 +250,5 @@ R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gat
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
 R15 release attempt with the port registers at their pins, R16 release run with the read
 pointer copies, R17 placement of the texture queue with an output register, R18 output registers moved to
-their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route. The collector count is sized in
+their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off. The collector count is sized in
 sizing_collectors.rst.

@@ -9,31 +9,29 @@ texels to the operations that wait for them. It is one flat block in ASAP7 at 1.
 `COLLECTORS` = 2 operand collectors: 69,772 cells after synthesis at the current RTL
 (review W19), 69,378 at the RTL of run R21 (commit 8a098c9).
 
-![Routed layout, run R21](doc/images/routed_r21.png)
+![Routed layout, run R25](doc/images/routed_r25.png)
 
-Run R21 after detailed routing (current RTL, commit 8a098c9; fill cells left out of the
-picture): four component slices, each a pair of macro columns facing its channel, the
-control spine between slices 1 and 2, the west column under the texture pins and the
-north band under the ALU pins.
+Run R25 after detailed routing (W19 RTL, route at commit ba1af2f; fill cells left out of
+the picture): four component slices, each a pair of macro columns facing its channel, the
+control spine between slices 1 and 2, the west column under the texture pins with the
+texture request output register beside them, and the north band under the ALU pins.
 
 ## Targets and results
 
-The design is **not signed off**, and release 1.0 has not been made. Run R21 is
-`make signoff` from a clean checkout at commit 8a098c9, the current flow and RTL, run in
-two parts on the same clone: synthesis to global routing, then, in a later session, the
-route stage from the global-route database, the ECO, the final stage and the sign-off
-checks (runs/r21_release_run.rst). The route converged to 0 violations. Its sign-off
-checks, run again at commit 3171715 (same flow, RTL and configuration, stale pending rows
-removed), end in **SIGNOFF OPEN**: 24 checks pass, routing, DRC and LVS among them, and
-slack, clocks and electrical are open. The project's scan shift test, corrected for a race
-of its zero-delay simulation, passes on R21's final netlist.
+The design is **not signed off**, and release 1.0 has not been made. Run R25 is the
+current RTL (review W19) with the texture request output register at its pins: synthesis
+to global routing at 0b0b145, the route stage at ba1af2f (the same flow, with the
+global-route slew hook applied to the stage's database in a session of its own), the ECO
+in its threshold-voltage-only form (`ECO_REPAIR=0`), the final stage and
+`make signoff-checks` (runs/r25_w19_route.rst). It is not a `make signoff` from a clean
+checkout. The route converged to 0 violations in 1 h 38 min. Sign-off ends in
+**SIGNOFF OPEN**: 24 checks pass, routing, DRC, LVS and IR drop among them, and slack,
+clocks and electrical are open with small margins (setup -4.6 ps on 2 endpoints, hold
+-19.6 ps on 50, clock-pin slew and signal slew). The default ECO stage, which repairs
+slew, hold and far clock sinks on the routed wires, has not yet been through sign-off.
 
-The layout figures are those of the RTL before review W19, which changes the texture
-request queue's structure and nothing it does, cycle for cycle; W19 has been placed
-(run R24) but not routed. Bench, coverage and mutant figures come from `make test` at
-commit 672501a (the W19 RTL of 33987a8). Layout figures name their run; R12 is the last
-complete run on the frozen RTL. Run R23, the ECO stage with routing on R21's route, has
-not reached sign-off (runs/r23_eco_with_routing.rst).
+Bench, coverage and mutant figures come from `make test` at commit 672501a (the W19
+RTL). Layout figures name their run; R21 is the last complete run on the RTL before W19.
 
 | target | limit | result | run | commit |
 | --- | --- | --- | --- | --- |
@@ -46,19 +44,19 @@ not reached sign-off (runs/r23_eco_with_routing.rst).
 | line and branch coverage | 90% | 100% (409 lines), 100% (148 branches) | make test | 672501a |
 | utilization at the start, outline 1.5:1 | 47% | 47.08% at the start, 49.93% final; core 330.48 x 220.32 um, die 332.64 x 222.48 um | R21, own script | 8a098c9 |
 | SLVT share | <= 28% of cells | 10.77% of 83,536 cells | R21 final, own script | 8a098c9 |
-| cells | about 50,000 | 69,378 synthesized, 83,536 after global-route repair (R21); 69,772 synthesized and 83,817 after global-route repair at the W19 RTL (R24, 79b3d1f) | R21, R24 | 8a098c9, 79b3d1f |
-| setup at SS, func mode | >= 0 | -100.3 ps, 492 of 36,430 endpoints (`tex_req_ready` to the output register's selects); output setup -50.3 ps (10); -20.1 ps at TT (168) | R21 sign-off | 8a098c9 |
-| hold at FF, both modes | >= 0 | -22.5 ps, 121 endpoints, on the texture return inputs; -5.7 ps at TT (8) | R21 sign-off | 8a098c9 |
-| setup, shift mode | >= 0 | met, +6,647.9 ps at SS | R21 sign-off | 8a098c9 |
-| port registers within 50 ps of the mean clock latency | 0 outside | 238 of 3,302 over at SS (worst 104.5 ps), 220 at TT, 226 at FF; the tree stage's own reading on placement parasitics had 0 | R21 sign-off | 8a098c9 |
+| cells | about 50,000 | 69,772 synthesized, 83,844 final (R25); 69,378 and 83,536 at the RTL before W19 (R21) | R25, R21 | ba1af2f, 8a098c9 |
+| setup at SS, func mode | >= 0 | -4.6 ps, 2 of 36,430 endpoints (`tex_ret_data` inputs into the texture return register); +58.7 ps at TT, +93.2 ps at FF | R25 sign-off | ba1af2f |
+| hold at FF, both modes | >= 0 | -19.6 ps, 50 endpoints, on SRAM write data pins; +4.6 ps at SS, +3.8 ps at TT | R25 sign-off | ba1af2f |
+| setup, shift mode | >= 0 | met, +6,620.1 ps at SS | R25 sign-off | ba1af2f |
+| port registers within 50 ps of the mean clock latency | 0 outside | met: port skew 40.3 ps | R25 sign-off | ba1af2f |
 | read slack from each macro to its read register | > 0, one cycle | +621.8 to +726.3 ps, every bank single-cycle | R21 final, own script | 8a098c9 |
-| slew | <= 320 ps | 148 pins over at SS, worst 388 ps; 59 at TT, 84 at FF; capacitance met | R21 sign-off | 8a098c9 |
-| clock-pin slew at TT | <= 60 ps | 122.6 ps, 43 of 16,903 pins over (registers far from their leaf buffers) | R21 sign-off | 8a098c9 |
-| port skew against the mean clock arrival | at most 50 ps by the sign-off limits | 104.5 ps at SS, 99.4 at TT, 97.6 at FF | R21 sign-off | 8a098c9 |
-| global route overflow | 0 | 0 after 9 extra iterations | R21 | 8a098c9 |
-| detailed route | no violation | 0 after the router's 7th iteration (4 h 33 min at 14 threads, peak 47.2 GB; 33,241 after the 0th, 5,055 after the 1st, 3,189 after the 2nd, 46 after the 3rd); R12 4,596 after two passes | R21 | 8a098c9 |
-| DRC, LVS | clean | drc and lvs pass every item (DRC on 157 of 782 windows) | R21 sign-off (checks at 3171715) | 8a098c9 |
-| static IR drop, bumps on M9 | <= 2% per rail | VDD 0.94% (6.6 mV), VSS 0.88% at 141.2 mW | R21 sign-off | 8a098c9 |
+| slew | <= 320 ps | 162 pins over at SS, worst 386 ps (56 inside the moved output register); 98 at TT, 101 at FF; capacitance met | R25 sign-off | ba1af2f |
+| clock-pin slew at TT | <= 60 ps | 142.1 ps, 90 of 16,903 pins over (registers far from their leaf buffers) | R25 sign-off | ba1af2f |
+| port skew against the mean clock arrival | at most 50 ps by the sign-off limits | 40.3 ps (R21: 104.5 ps at SS) | R25 sign-off | ba1af2f |
+| global route overflow | 0 | 0 after 9 extra iterations | R25 | 0b0b145 |
+| detailed route | no violation | 0 after the router's 8th iteration (1 h 38 min at 14 threads with jemalloc, peak 40.1 GB; 35,014 after the 0th, 5,591 after the 1st, 3,677 after the 2nd); R21 took 4 h 33 min without jemalloc | R25 | ba1af2f |
+| DRC, LVS | clean | drc and lvs pass every item (DRC on 157 of 782 windows) | R25 sign-off | ba1af2f |
+| static IR drop, bumps on M9 | <= 2% per rail | VDD 1.16% (8.1 mV), VSS 1.11% at 144.2 mW | R25 sign-off | ba1af2f |
 | scan shift through all 16 chains | pass | pass, 0 errors on 16 chains of 1,047 to 1,058 flops (with a 50 ps clock-to-Q in simulation; at zero delay chain 9 raced on one link) | R21 final netlist, own script at 0971c05 | 8a098c9 |
 | four-state: no unknown control output after reset | pass | pass on the RTL and the final netlist | R21, own script | 8a098c9 |
 
@@ -78,9 +76,9 @@ floorplan, pins, grid to M9, scan stitching by placement and again by clock leaf
 the tree, clock tree with balanced branches, leaf buffers moved to their registers and the
 SRAM clocks hung on the register tree, timing repair at global route, and the ECO stage
 (far clock sinks, slew, setup and hold repaired on the routed wires with the changed nets
-routed again, then threshold voltage swaps; not yet run to its end, R23); `make signoff` end to end from a clean
-checkout on the frozen RTL (R12) and on the current RTL (R21, in two parts, split after
-global routing); the sign-off checks that pass on R21: design, bench, coverage, mutants,
+routed again, then threshold voltage swaps; not yet through sign-off); `make signoff` end to end from a clean
+checkout on the frozen RTL (R12) and on the RTL before W19 (R21, in two parts, split after
+global routing); the W19 RTL routed and signed off in parts (R25); the sign-off checks that pass on R25: design, bench, coverage, mutants,
 size, structure, placement, grid, equivalence, macros, gatesim, crossings, parasitics,
 corners, RTL, power, IR drop, sdc, constrained, exceptions, goals, and the items of
 routing, DRC and LVS; the own scripts four-state, targets and scan shift on R21's
@@ -107,64 +105,54 @@ RTL changes since R12, each a row of doc/design_review.rst:
   cycle, with an assertion that an empty-queue load never meets a waiting entry being
   taken.
 
-What the runs since R16 show (runs/r20_release_run_output_move.rst,
-runs/r21_release_run.rst):
-- R20 moved the texture request output registers to their pins. The outputs were met,
-  but global routing could not clear the west column (13,978 overflow after 15 extra
-  iterations, 12,700 of it within 40 um of the west edge), and the run was stopped. R18
-  had ended the same way.
-- In R20 `remove_buffers`, given 61 names inside the placement hook, removed 18,865
-  buffers. The tree buffers are now taken out in the database. R19's loss had the same
-  cause (30,700 buffers removed).
-- R24 ran the W19 RTL with the move, which now takes the register's muxes along, to
-  global routing: 0 overflow after 9 extra iterations, none of the congestion near the
-  west edge, and -18.8 ps setup (4 endpoints) and -7.0 ps hold after the global-route
-  repair, against R21's -107.4 ps. The worst path is now the bank arbiter's `lane_sel`
-  into the moved register. The move is the flow's default again
-  (runs/r24_w19_output_move.rst).
-- R23 ran the new ECO stage on R21's route: the repair took routed setup from -121.4 to
-  -100.7 ps (every endpoint but `tex_req_ready`'s), moved 210 far clock sinks and cut
-  slew misses from 164 to 37 pins by its own timing, but its route did not end in the
-  session (runs/r23_eco_with_routing.rst).
-- R22 placed the W18 RTL with the move and with `tex_req_ready`'s tree built after it
-  (22 leaves under 4 branches): -178.6 ps against R20's -642.0 ps.
-- R21, without the move, reached global routing with no overflow. Its setup miss is
-  `tex_req_ready`'s tree to the 517 selects of the output register (six buffers to the
-  worst select at placement): -107.4 ps after global-route repair.
-- R21's route converged to 0 violations in seven router iterations (4 h 33 min at 14
-  threads, 47.2 GB at the peak); the ECO's threshold voltage swaps took routed setup from
-  -121.4 to -95.9 ps by its own extraction, -100.3 ps by sign-off.
-- R21's port skew and clock-pin slew misses come from 202 registers that lie over 30 um
-  from their leaf buffers, already at the tree (tests/targets/leaf_distance.tcl); the
-  worst hold endpoint, `ret_data[369]`, is one of them, 68 um from its leaf.
-- On R21's tree, every port register lies within 50 ps of the mean clock arrival at SS and
-  FF, and no register clock pin is over 60 ps at TT, on placement parasitics; routed,
-  neither holds. Hold cells at
-  the tree: 3,325 (scan 1,195, port inputs 926, macros 0, other 1,204), against R12's
-  6,808.
+What the runs since R21 show (runs/r25_w19_route.rst, runs/r24_w19_output_move.rst,
+runs/r23_eco_with_routing.rst):
+- R25 routed the W19 RTL with the output move and reached sign-off with setup -4.6 ps at
+  SS (R21: -100.3 ps) and port skew 40.3 ps (R21: 104.5 ps). No `tex_req_*` path misses
+  at any corner.
+- With jemalloc preloaded, the router took 1 h 38 min and 40.1 GB at 14 threads on R25,
+  against 4 h 33 min and 47.2 GB on R21, for about the same work (CPU time 19 h 28 min
+  against 55 h 43 min). Synthesis to a converged route now takes about 2 h 35 min.
+- The global-route stage's own setup and hold repair left 125 pins over the slew limit
+  that its repair_design had cleared (up to 760 ps on the request queue's clock gate
+  enables). A hook now repairs slew and then hold after it: 3 pins left (R25).
+- Routed, slew rose again to 162 pins at SS, and hold at FF to -19.6 ps on SRAM write
+  data, with the ECO in its threshold-voltage-only form. The default ECO stage repairs
+  both on the routed wires and moves far clock sinks; its run on R25's route had not
+  reached sign-off when these figures were written.
+- R24 and R25 place the W19 RTL identically up to global routing, whatever the thread
+  count (4 and 14).
+- R23 ran the ECO stage on R21's route: the repair took routed setup from -121.4 to
+  -100.7 ps and moved 210 far clock sinks, but its route did not end in that session.
+- R21's route converged to 0 violations in seven router iterations; its port skew and
+  clock-pin slew misses come from registers that lie over 30 um from their leaf buffers,
+  already at the tree (tests/targets/leaf_distance.tcl). Hold cells at the tree: 3,325
+  (scan 1,195, port inputs 926, macros 0, other 1,204), against R12's 6,808.
+- R20 (the move with two request buses) overflowed in the west column at global
+  routing; W19's single bus removed that congestion.
 
 Open (each stands in signoff/pending or the design review with its figure):
-- Setup on the texture request port: -100.3 ps at SS by sign-off in R21, on
-  `tex_req_ready`'s tree to the output register's selects. The fix is W19 with the
-  output move, now the default; R24 reached global routing with it at -18.8 ps, and its
-  route, ECO and sign-off are the next run.
-- Hold at FF on the texture return inputs: -22.5 ps (121 endpoints) in R21; R23's repair
-  left -30.7 ps there, since those inputs' setup leaves no room, and R24 had -7.0 ps at
-  global route.
-- Slew: 148 pins over 320 ps at SS in R21 (worst 388 ps). The ECO stage now repairs slew
-  on the routed parasitics (R23: 164 to 37 pins by its own timing), not yet through
-  sign-off; R24 at global route has slew misses on four clock gate enables of the queue's
-  second entry (up to 760 ps) and on scan enable pins.
-- Clocks: port skew 104.5 ps at SS (238 port registers over 50 ps) and clock-pin slew
-  122.6 ps on 43 pins in R21, from registers far from their leaf buffers at the tree. The
-  ECO stage now moves such registers to a nearer leaf or a copy of their leaf (R23: 210
-  moved, 40 copies), not yet through sign-off.
-- Time and memory: a complete `make signoff` takes longer than one working session
-  (route stage 4 h 43 min at 14 threads), and the router needs 47.2 GB at its peak.
-- The ECO stage with routing (R23) has not run to its end. Its first route stopped in
-  the router's 2nd iteration with DRT-1231 after 2 h 12 min (0th iteration 58 min, 1st
-  64 min, 1,888 violations left); the router's 0th iteration goes over the whole die
-  even when every wire is kept. The second attempt strips the nets beside new cells too.
+- Setup at SS: -4.6 ps on 2 `tex_ret_data` inputs into the texture return register
+  (R25 sign-off).
+- Hold at FF: -19.6 ps on 50 endpoints, SRAM write data pins whose macro clock branch
+  hangs from a leaf at the end of a long wire (R25 sign-off); the threshold-voltage-only
+  ECO made it worse (-13.2 to -19.6 ps by its own timing). The default ECO stage repairs
+  hold on the routed wires, not yet through sign-off.
+- Slew: 162 pins over 320 ps at SS (worst 386 ps), 56 of them on the select nets inside
+  the moved output register (R25 sign-off). The default ECO stage repairs slew on the
+  routed wires, not yet through sign-off.
+- Clock-pin slew: 142.1 ps at TT on 90 pins, from registers far from their leaf buffers
+  (R25 sign-off). The default ECO stage moves them (304 moved on R25's route by its own
+  count), not yet through sign-off. Moving them at the tree instead is being tried; a
+  first trial moved the SRAMs too (measured from their origin) and left a -379 ps hold
+  miss at their write data, so SRAMs are now left out.
+- Time: a complete `make signoff` (about 55 min to global route, 1 h 41 min of route,
+  the ECO with a second route of the die, the final stage and 30 min of checks) has not
+  yet been run in one session with the faster router.
+- The ECO route reroutes the whole die (about as long as the route stage). A route of
+  only the changed nets, with every other net held as special wiring, was tried on
+  small designs outside the repository: 3 to 4.5 times faster where the change is
+  local, no faster where it spreads over the die as on this block; it is not in the flow.
 - Release 1.0: not made; the release bars of the sign-off command allow nothing open.
 - The cell count is well above the requirement's 50,000 (review W8); the corrected
   estimate is about 70,000 synthesized and 92,000 routed (runs/sizing_collectors.rst).
@@ -188,7 +176,9 @@ Open (each stands in signoff/pending or the design review with its figure):
 ## Use
 
 Tools: the `signoff` command (the sign-off checks; only SIGNOFF PASS is signed off),
-OpenROAD-flow-scripts with OpenROAD and Yosys (`FLOW_HOME`), Verilator, Icarus Verilog,
+OpenROAD-flow-scripts with OpenROAD and Yosys (`FLOW_HOME`), jemalloc (Debian's
+libjemalloc2, preloaded for the detailed router where it is installed; without it the route
+stage takes about three times as long), Verilator, Icarus Verilog,
 KLayout with its Python module (`PYTHON_EXE`), Python 3, and rumur for the protocol
 models.
 
