@@ -215,4 +215,9 @@ others are clock gate inputs. At global routing, with the hook, 3 pins were over
 clock-pin slew misses are registers far from their leaf buffer (295 over 30 um at the tree),
 which the ECO stage's repair moves.
 
-The project's own checks on the final netlist were still running when this was written.
+The project's own checks passed on the final database and netlist: scan shift through all
+16 chains with 0 errors, four-state on the RTL and the netlist, and the targets (starting
+utilization 47.17%, final 50.20%, SLVT 10.36% of 83,828 cells, ports and pin plan, read
+slack +536.9 to +723.8 ps with every bank single-cycle). The project's clock report at FF
+gives gate-group skew up to 42.3 ps and the SRAMs' arrivals spread over 85.5 ps (209.2 to
+294.8 ps).

@@ -42,14 +42,14 @@ RTL). Layout figures name their run; R21 is the last complete run on the RTL bef
 | texture return latency | <= 4 cycles | 3 (each bank 3) | make test, bench latency | 672501a |
 | mutants caught | 85%, control 70% | 29 of 30, 19 of 20 (2 more proved equivalent); the survivors are listed under Open | make test | 672501a |
 | line and branch coverage | 90% | 100% (409 lines), 100% (148 branches) | make test | 672501a |
-| utilization at the start, outline 1.5:1 | 47% | 47.08% at the start, 49.93% final; core 330.48 x 220.32 um, die 332.64 x 222.48 um | R21, own script | 8a098c9 |
-| SLVT share | <= 28% of cells | 10.77% of 83,536 cells | R21 final, own script | 8a098c9 |
+| utilization at the start, outline 1.5:1 | 47% | 47.17% at the start, 50.20% final; core 330.48 x 220.32 um, die 332.64 x 222.48 um | R25, own script | ba1af2f |
+| SLVT share | <= 28% of cells | 10.36% of 83,828 cells | R25 final, own script | ba1af2f |
 | cells | about 50,000 | 69,772 synthesized, 83,844 final (R25); 69,378 and 83,536 at the RTL before W19 (R21) | R25, R21 | ba1af2f, 8a098c9 |
 | setup at SS, func mode | >= 0 | -4.6 ps, 2 of 36,430 endpoints (`tex_ret_data` inputs into the texture return register); +58.7 ps at TT, +93.2 ps at FF | R25 sign-off | ba1af2f |
 | hold at FF, both modes | >= 0 | -19.6 ps, 50 endpoints, on SRAM write data pins; +4.6 ps at SS, +3.8 ps at TT | R25 sign-off | ba1af2f |
 | setup, shift mode | >= 0 | met, +6,620.1 ps at SS | R25 sign-off | ba1af2f |
 | port registers within 50 ps of the mean clock latency | 0 outside | met: port skew 40.3 ps | R25 sign-off | ba1af2f |
-| read slack from each macro to its read register | > 0, one cycle | +621.8 to +726.3 ps, every bank single-cycle | R21 final, own script | 8a098c9 |
+| read slack from each macro to its read register | > 0, one cycle | +536.9 to +723.8 ps, every bank single-cycle | R25 final, own script | ba1af2f |
 | slew | <= 320 ps | 162 pins over at SS, worst 386 ps (56 inside the moved output register); 98 at TT, 101 at FF; capacitance met | R25 sign-off | ba1af2f |
 | clock-pin slew at TT | <= 60 ps | 142.1 ps, 90 of 16,903 pins over (registers far from their leaf buffers) | R25 sign-off | ba1af2f |
 | port skew against the mean clock arrival | at most 50 ps by the sign-off limits | 40.3 ps (R21: 104.5 ps at SS) | R25 sign-off | ba1af2f |
@@ -57,8 +57,8 @@ RTL). Layout figures name their run; R21 is the last complete run on the RTL bef
 | detailed route | no violation | 0 after the router's 8th iteration (1 h 38 min at 14 threads with jemalloc, peak 40.1 GB; 35,014 after the 0th, 5,591 after the 1st, 3,677 after the 2nd); R21 took 4 h 33 min without jemalloc | R25 | ba1af2f |
 | DRC, LVS | clean | drc and lvs pass every item (DRC on 157 of 782 windows) | R25 sign-off | ba1af2f |
 | static IR drop, bumps on M9 | <= 2% per rail | VDD 1.16% (8.1 mV), VSS 1.11% at 144.2 mW | R25 sign-off | ba1af2f |
-| scan shift through all 16 chains | pass | pass, 0 errors on 16 chains of 1,047 to 1,058 flops (with a 50 ps clock-to-Q in simulation; at zero delay chain 9 raced on one link) | R21 final netlist, own script at 0971c05 | 8a098c9 |
-| four-state: no unknown control output after reset | pass | pass on the RTL and the final netlist | R21, own script | 8a098c9 |
+| scan shift through all 16 chains | pass | pass, 0 errors on 16 chains of 1,047 to 1,058 flops (with a 50 ps clock-to-Q in simulation) | R25 final netlist, own script | ba1af2f |
+| four-state: no unknown control output after reset | pass | pass on the RTL and the final netlist | R25, own script | ba1af2f |
 
 The workload over simulator seeds 1 to 20 at the current RTL gave 495.9 to 520.6
 operations per kilocycle (median 505.8); seeds 3 (499.0) and 19 (495.9) fall below 500
@@ -81,7 +81,7 @@ checkout on the frozen RTL (R12) and on the RTL before W19 (R21, in two parts, s
 global routing); the W19 RTL routed and signed off in parts (R25); the sign-off checks that pass on R25: design, bench, coverage, mutants,
 size, structure, placement, grid, equivalence, macros, gatesim, crossings, parasitics,
 corners, RTL, power, IR drop, sdc, constrained, exceptions, goals, and the items of
-routing, DRC and LVS; the own scripts four-state, targets and scan shift on R21's
+routing, DRC and LVS; the own scripts four-state, targets and scan shift on R25's
 final netlist; the hand-off views of R21, with the shift SDC equal to the project's shift
 constraints at every corner (runs/views_r21.rst).
 
