@@ -205,9 +205,20 @@ The W19 request bus with the output move closed the texture request port: no
 
 The hold misses moved to the SRAM write data pins. On the worst path the macro of slice 0,
 bank 1 is clocked 98 ps after the launching register of the ALU return, since the leaf that
-drives its two-buffer branch (``clkbuf_leaf_102_clk``, 127 ps from the buffer above it)
-sits at the end of a long wire. The fakeram needs 50 ps of hold, and the path already
-carries three hold buffers from global routing; there the path was met.
+drives its two-buffer branch (``clkbuf_leaf_102_clk``) sits at the end of a long wire: the
+tree builder's ``delaybuf_52_clk`` at (109.1, 125.6) drives six leaves between x = 49 and
+62 um, and the wire to ``clkbuf_leaf_102_clk`` at (62.3, 92.6) adds 127 ps routed (89 ps on
+placement parasitics). The fakeram needs 50 ps of hold, and the path already carries three
+hold buffers from global routing, where it was met; routed, the threshold-voltage-only
+ECO cannot add more.
+
+.. code-block:: text
+
+   6   54.9736    0.0097    0.0169    0.1279 ^ delaybuf_52_clk/Y (BUFx12f_ASAP7_75t_L)
+   6   12.1184    0.0170    0.1269    0.2548 ^ clkbuf_leaf_102_clk/Y (BUFx12f_ASAP7_75t_L)
+   1   19.0695    0.0072    0.0164    0.2712 ^ sram_clock_buffer_1_0/Y (BUFx12f_ASAP7_75t_L)
+   1   25.5744    0.0198    0.0401    0.3112 ^ sram_clock_buffer_1_1/Y (BUFx12f_ASAP7_75t_L)
+                  0.0175    0.0045    0.3158 ^ g_slice[0].u_slice.g_bank[1].u_sram.u_macro/clk (fakeram_256x128)
 
 Of the 162 slew pins at SS, 56 are inside the moved output register's muxes
 (``u_tex_request.u_port``), on the select nets of the transfer and hold muxes, and most
