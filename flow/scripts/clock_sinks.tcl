@@ -29,6 +29,14 @@ proc clock_sink_root {net} {
   return unknown
 }
 
+# Standard-cell registers and gates only. An SRAM is measured from its origin, tens of um from its clock pin, so
+# the eight upper SRAMs went onto copies of their branch buffer at their origin (R25's ECO); moved so at the tree,
+# they missed hold at their write data by 379 ps at global route.
+proc clock_sink_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && [$master isSequential]}]
+}
+
 proc clock_sink_distance {inst x y} {
   lassign [$inst getLocation] inst_x inst_y
   return [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / 1000.0}]
@@ -51,7 +59,7 @@ proc repair_far_clock_sinks {limit reach window} {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set registers 0
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isSequential]} {
+      if {[clock_sink_register [$iterm getInst]]} {
         incr registers
       }
     }
@@ -70,7 +78,7 @@ proc repair_far_clock_sinks {limit reach window} {
       set stranded {}
       foreach iterm [$net getITerms] {
         set register [$iterm getInst]
-        if {$register eq $leaf || ![[$register getMaster] isSequential]} continue
+        if {$register eq $leaf || ![clock_sink_register $register]} continue
         lassign [$register getLocation] x y
         if {[clock_sink_distance $leaf $x $y] <= $limit} continue
         incr far
