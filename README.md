@@ -143,9 +143,14 @@ Open (each stands in signoff/pending or the design review with its figure):
   routed wires, not yet through sign-off.
 - Clock-pin slew: 142.1 ps at TT on 90 pins, from registers far from their leaf buffers
   (R25 sign-off). The default ECO stage moves them (304 moved on R25's route by its own
-  count), not yet through sign-off. Moving them at the tree instead is being tried; a
-  first trial moved the SRAMs too (measured from their origin) and left a -379 ps hold
-  miss at their write data, so SRAMs are now left out.
+  count), not yet through sign-off. That ECO run also moved the eight upper SRAMs onto
+  copies of their branch buffer, since it measured them from their origin; SRAMs are now
+  left out (b48e0fd). Moving far sinks at the tree instead was tried outside the flow:
+  setup after the tree improved from -16.4 to -4.8 ps, but global-route hold repair then
+  met -127 ps on scan paths into the read registers behind the long leaf wire below.
+- The tree builder's delay buffer `delaybuf_52_clk` drives six leaves up to 80 um away;
+  the routed wire to `clkbuf_leaf_102_clk` adds 127 ps, and the SRAM clock branch of
+  slice 0 bank 1 and the read registers of that region hang from it (R25).
 - Time: a complete `make signoff` (about 55 min to global route, 1 h 41 min of route,
   the ECO with a second route of the die, the final stage and 30 min of checks) has not
   yet been run in one session with the faster router.
