@@ -242,6 +242,16 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - 0 after 8 router iterations (1 h 38 min), sign-off drc passes
      - 69,772 synthesized, 83,844 final
      - not recorded
+   * - R26
+     - 33987a8 (W19)
+     - global route, far clock sinks moved at the tree, from R25's placement, 2 threads (not taken into the flow)
+     - -4.8 after the tree, -8.8 after global-route repair
+     - -0.031 after global-route repair
+     - -35.5 after global-route repair and the hook
+     - 0 after 9 extra iterations
+     - not routed
+     - not recorded
+     - not recorded
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
@@ -250,5 +260,5 @@ R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gat
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
 R15 release attempt with the port registers at their pins, R16 release run with the read
 pointer copies, R17 placement of the texture queue with an output register, R18 output registers moved to
-their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off. The collector count is sized in
+their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off, R26 far clock sinks moved at the tree. The collector count is sized in
 sizing_collectors.rst.
