@@ -232,3 +232,41 @@ utilization 47.17%, final 50.20%, SLVT 10.36% of 83,828 cells, ports and pin pla
 slack +536.9 to +723.8 ps with every bank single-cycle). The project's clock report at FF
 gives gate-group skew up to 42.3 ps and the SRAMs' arrivals spread over 85.5 ps (209.2 to
 294.8 ps).
+
+Default ECO stage on R25's route
+--------------------------------
+
+The default ECO stage (``flow-eco``, repair and a route of the changed nets) ran on a copy
+of R25's routed database at ba1af2f, 14 threads, its router held for 27 minutes while the
+sign-off above ran. By its own timing (changed nets timed without their wire):
+
+.. code-block:: text
+
+   eco route: before
+   worst slack max -62.0
+   worst slack min -13.2
+   clock sinks: 304 registers over 30 um from their leaf, 304 moved, 58 leaf copies
+   [INFO RSZ-0038] Inserted 34 buffers in 38 nets.
+   eco route: after repair
+   worst slack max 0.2
+   worst slack min -13.2
+   eco route: 24038 cells beside new or resized cells, 32585 nets on them
+   eco route: 32625 nets to route again
+
+The hold repair stopped at -13.2 ps on ``tex_ret_data`` inputs (``ret_data[53]``), whose
+setup leaves no room. The far-sink move counted the eight upper SRAMs, measured from their
+origin, and put them on copies of their clock branch buffer at that origin, far from their
+clock pins; SRAMs are now left out (b48e0fd).
+
+The route's 0th iteration ended with 46,037 violations and its 1st with 4,441 (40 min).
+Then, as in R23, the router stopped in its 2nd iteration on a register beside the repair's
+cells, although every net within 3 um of them had been stripped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_slice\[1\].u_slice.g_bank\[2\].u_read.g_group\[1\].data_reg\[21\]$_DFF_P_/SI does not have access point
+   Error: eco_route.tcl, 5 DRT-1231
+
+The ECO route now clears every stored access point before the router runs (741d258), so
+that pin access runs afresh. That change, with the SRAM fix, was started again on the
+same routed database at 02:28; its outcome is not in this record.
