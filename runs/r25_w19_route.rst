@@ -267,6 +267,10 @@ cells, although every net within 3 um of them had been stripped:
    [ERROR DRT-1231] Pin g_slice\[1\].u_slice.g_bank\[2\].u_read.g_group\[1\].data_reg\[21\]$_DFF_P_/SI does not have access point
    Error: eco_route.tcl, 5 DRT-1231
 
-The ECO route now clears every stored access point before the router runs (741d258), so
-that pin access runs afresh. That change, with the SRAM fix, was started again on the
-same routed database at 02:28; its outcome is not in this record.
+A retry on the same routed database, with the SRAM fix (296 sinks moved, 50 copies,
+32,728 nets stripped) and with every stored access point cleared before the router
+(741d258), ran the 0th iteration in 28 min (44,634 violations) and the 1st in 41 min
+(3,989, peak 40.4 GB), and stopped in the 2nd with DRT-1231 on the same pin. Pin access
+run afresh finds no access point there either, so the cause lies in the repair's
+placement beside that register, not in stale access points; the clearing was taken out
+again. Not found in this session: which new or resized cell blocks the pin.
