@@ -271,6 +271,8 @@ A retry on the same routed database, with the SRAM fix (296 sinks moved, 50 copi
 32,728 nets stripped) and with every stored access point cleared before the router
 (741d258), ran the 0th iteration in 28 min (44,634 violations) and the 1st in 41 min
 (3,989, peak 40.4 GB), and stopped in the 2nd with DRT-1231 on the same pin. Pin access
-run afresh finds no access point there either, so the cause lies in the repair's
-placement beside that register, not in stale access points; the clearing was taken out
-again. Not found in this session: which new or resized cell blocks the pin.
+run afresh finds no access point there either, so stale access points are not the
+cause, and the clearing was taken out again. No cell within 2 um of that register in its
+row or the rows beside it was added, moved or resized by the repair; only fill cells were
+removed there (compared between the route stage's fill database and the repair's
+output). The cause is not found.

@@ -157,8 +157,8 @@ Open (each stands in signoff/pending or the design review with its figure):
 - The ECO stage with routing has not yet reached sign-off. On R25's route its repair
   reached +0.2 ps setup by its own timing, but its route stopped in the router's 2nd
   iteration with DRT-1231 on a register pin beside the repair's cells, as in R23. A
-  retry with the stored access points cleared stopped on the same pin, so the repair's
-  placement beside that register blocks it; the blocking cell is not yet found.
+  retry with the stored access points cleared stopped on the same pin. The repair placed
+  no cell beside that register, and the cause is not found.
 - The ECO route reroutes the whole die (about as long as the route stage). A route of
   only the changed nets, with every other net held as special wiring, was tried on
   small designs outside the repository: 3 to 4.5 times faster where the change is
