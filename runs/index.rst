@@ -242,6 +242,16 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - 0 after 8 router iterations (1 h 38 min), sign-off drc passes
      - 69,772 synthesized, 83,844 final
      - not recorded
+   * - R25 ECO
+     - 33987a8 (W19)
+     - default ECO stage on R25's route, twice (ba1af2f, then with the SRAM fix and cleared access points at 741d258); each stopped in the router's 2nd iteration with DRT-1231
+     - +0.2 by the repair's own timing
+     - 0.0 by the repair's own timing
+     - -13.2 by the repair's own timing
+     - not applicable
+     - 4,441 and 3,989 after the 1st iteration, not converged
+     - not recorded
+     - not recorded
    * - R26
      - 33987a8 (W19)
      - global route, far clock sinks moved at the tree, from R25's placement, 2 threads (not taken into the flow)

@@ -68,22 +68,23 @@ operations per kilocycle (median 505.8); seeds 3 (499.0) and 19 (495.9) fall bel
 
 Closed: the specification, the interface and the review table; the Murphi models of the
 tag protocol and of the pipeline; the RTL at full size (frozen at b59bc56, then changed by
-W10, W2, W14, W15, W16, W17 and W18), with the outline above (Quickstep-RF specification, section RTL freeze);
+W10, W2, W14, W15, W16, W17, W18 and W19), with the outline above (Quickstep-RF specification, section RTL freeze);
 the reference model and the self-checking bench with its 12 runs, full coverage and the
 mutant bars; the texture request queue's own bench (tests/tex_request, 10 cases, run by
 `make test`); constraints of both modes; the flow from synthesis to GDS with the team's
 floorplan, pins, grid to M9, scan stitching by placement and again by clock leaf after
 the tree, clock tree with balanced branches, leaf buffers moved to their registers and the
-SRAM clocks hung on the register tree, timing repair at global route, and the ECO stage
+SRAM clocks hung on the register tree, timing repair at global route with a slew and hold repair after it, the router with jemalloc, and the ECO stage
 (far clock sinks, slew, setup and hold repaired on the routed wires with the changed nets
-routed again, then threshold voltage swaps; not yet through sign-off); `make signoff` end to end from a clean
+routed again, then threshold voltage swaps; its route stops with DRT-1231, so only its threshold-voltage-only form has reached sign-off); `make signoff` end to end from a clean
 checkout on the frozen RTL (R12) and on the RTL before W19 (R21, in two parts, split after
 global routing); the W19 RTL routed and signed off in parts (R25); the sign-off checks that pass on R25: design, bench, coverage, mutants,
 size, structure, placement, grid, equivalence, macros, gatesim, crossings, parasitics,
-corners, RTL, power, IR drop, sdc, constrained, exceptions, goals, and the items of
-routing, DRC and LVS; the own scripts four-state, targets and scan shift on R25's
-final netlist; the hand-off views of R21, with the shift SDC equal to the project's shift
-constraints at every corner (runs/views_r21.rst).
+corners, RTL, power, IR drop, sdc, constrained, exceptions, goals, routing, DRC and
+LVS; the own scripts four-state, targets and scan shift on R25's
+final netlist; the hand-off views of R25, read back by the installed tools, with the
+hand-off SDC within 0.8 ps of the project's constraints at every corner
+(runs/views_r25.rst).
 
 RTL changes since R12, each a row of doc/design_review.rst:
 - W10: the texture request queue reads its entries through a registered read pointer.
