@@ -41,13 +41,13 @@ flow-route:
 	LD_PRELOAD=$(ROUTE_MALLOC) $(FLOW_MAKE) do-5_2_route
 	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO on the routed database: far clock sinks, slew, setup and hold repaired on the parasitics of the routed wires,
-# with only the changed nets routed again; then threshold voltage swaps on a new extraction, which move no wire.
+# ECO on the routed database: threshold voltage swaps on the extraction of the routed wires, which move no wire.
 # Its database takes the place of the route stage's, so that the final stage starts from it.
+# ECO_REPAIR=1 first repairs far clock sinks, slew, setup and hold on the routed parasitics and routes the changed
+# nets again. That route stopped with DRT-1231 on R21's and R25's databases (three runs), so it is not the default.
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/quickstep_rf/base
 ECO_SCRIPTS = $(FLOW_ROOT)/flow/scripts
-# ECO_REPAIR=0 runs the threshold voltage swaps alone on the route stage's wires, as in R21.
-ECO_REPAIR ?= 1
+ECO_REPAIR ?= 0
 ifeq ($(ECO_REPAIR),1)
 ECO_SWAP_ENV = ECO_DB=5_4_eco_route.odb ECO_SPEF=5_4_eco_route.spef
 else

@@ -67,9 +67,20 @@ proc slvt_share {} {
 }
 
 proc setup_slack {name} {
-  set worst 1.0
+  set worst 1e9
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
     set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc hold_slack {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
     }
@@ -90,15 +101,19 @@ proc path_insts {path} {
 }
 
 # setup
+# Swaps go on until 20 ps of setup slack: sign-off read R25's worst path 5.5 ps below this, and a reset path 11.6 ps.
+# A cell with less than 15 ps of hold slack keeps its variant, since R25's swaps took hold at the SRAM write data
+# from -13.2 to -19.6 ps, and no buffer can be added here.
 set swapped 0
+set setup_target 20
 for {set pass 0} {$pass < 10} {incr pass} {
-  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_target]
   if {[llength $paths] == 0 || [slvt_share] > $slvt_limit} break
   set names [lsort -unique [concat {*}[lmap path $paths {path_insts $path}]]]
   set pass_swaps 0
   foreach name $names {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![vt_swappable $inst]} continue
+    if {$inst eq "NULL" || ![vt_swappable $inst] || [hold_slack $name] < 15} continue
     set faster [vt_variant [$inst getMaster] SL]
     if {$faster eq "NULL"} continue
     $inst swapMaster $faster

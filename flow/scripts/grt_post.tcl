@@ -12,8 +12,10 @@ proc grt_post_report {label} {
 estimate_parasitics -global_routing
 grt_post_report before
 
+# Routed wires add to the estimate: R25 had 3 pins over the limit here and 162 after routing, worst 386 ps at SS
+# on the select nets of the texture request output register. The repair keeps a fifth of the limit in hand.
 global_route -start_incremental
-repair_design_helper
+repair_design -slew_margin 20 -verbose
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
