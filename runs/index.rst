@@ -262,6 +262,26 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - not routed
      - not recorded
      - not recorded
+   * - R27
+     - 33987a8 (W19)
+     - global route, stopped in the stage's setup repair; far clock sinks moved at the tree and a clock layer range for global routing, from R25's placement, 12 threads (neither taken into the flow)
+     - -16.4 after the tree; -403.4 at the start of global-route repair, -202.2 when stopped
+     - -828.2 endpoint TNS at the start of global-route repair
+     - -24.3 after the tree
+     - 0 after 11 extra iterations
+     - not routed
+     - not recorded
+     - not recorded
+   * - R28
+     - 33987a8 (W19)
+     - threshold voltage ECO, final stage and sign-off timing on R25's route, three variants; the last (e3) is the stage of 597b102
+     - -0.4 (e1 and e3)
+     - -0.0004
+     - -19.6 (e1), -5.8 (e3)
+     - not applicable
+     - as R25
+     - as R25
+     - as R25
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
@@ -270,5 +290,5 @@ R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gat
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
 R15 release attempt with the port registers at their pins, R16 release run with the read
 pointer copies, R17 placement of the texture queue with an output register, R18 output registers moved to
-their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off, R26 far clock sinks moved at the tree. The collector count is sized in
+their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off, R26 far clock sinks moved at the tree, R27 far clock sinks at the tree with a clock layer range, R28 threshold voltage ECO fixed. The collector count is sized in
 sizing_collectors.rst.
