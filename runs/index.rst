@@ -282,6 +282,16 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - as R25
      - as R25
      - as R25
+   * - R30
+     - 33987a8 (W19)
+     - clock tree with CTS_CLUSTER_DIAMETER = 20 and CTS_CLUSTER_SIZE = 10, from R25's placement at 597b102, 1 thread (not taken into the flow)
+     - -2.3 after the tree
+     - -0.004 after the tree
+     - -45.9 after the tree
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
@@ -290,5 +300,5 @@ R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gat
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
 R15 release attempt with the port registers at their pins, R16 release run with the read
 pointer copies, R17 placement of the texture queue with an output register, R18 output registers moved to
-their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off, R26 far clock sinks moved at the tree, R27 far clock sinks at the tree with a clock layer range, R28 threshold voltage ECO fixed. The collector count is sized in
+their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off, R26 far clock sinks moved at the tree, R27 far clock sinks at the tree with a clock layer range, R28 threshold voltage ECO fixed, R30 tree with smaller sink clusters. The collector count is sized in
 sizing_collectors.rst.

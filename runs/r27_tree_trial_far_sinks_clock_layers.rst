@@ -36,11 +36,13 @@ was dropped.
      - -244.2 ps, 1,229 endpoints, endpoint TNS -31.3 ns
      - -403.4 ps, 7,227 endpoints, endpoint TNS -828.2 ns
 
-On global-route parasitics the moved registers and the leaf copies come late: the worst path
-before any repair (-446.7 ps) launches from ``g_collector[0].u_collector.settled`` with its
-clock at 507.6 ps into a clock gate enable clocked at 299.8 ps, and an ALU return register
-reaches 799.5 ps of clock latency. On placement parasitics, with the tree's M5 estimate, the
-same move showed no such loss. The repair had reached -202.2 ps after 40 of its iterations
+On global-route parasitics a moved register can come late. A register of the ALU return moved
+onto a leaf copy (``..g_group[1].gclk_far17``) reaches 799.5 ps of clock latency, where the
+tree's late end on placement parasitics was 470.5 ps, and six times as many endpoints miss
+setup as in R25. The worst path before any repair (-446.7 ps, from
+``g_collector[0].u_collector.settled`` into a clock gate enable) does not pass a moved
+register. On placement parasitics, with the tree's M5 estimate, the move showed no such
+loss. The repair had reached -202.2 ps after 40 of its iterations
 when the run was stopped. The far-sink move stays out of the tree stage.
 
 Not run: the rest of the global-route stage, detailed routing and sign-off of R27.
