@@ -282,6 +282,16 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - as R25
      - as R25
      - as R25
+   * - R29
+     - 33987a8 (W19)
+     - make signoff from a clean checkout at 597b102, 14 threads: routed, ECO of threshold voltage swaps, sign-off (release 1.0)
+     - +9.3 (SS), +77.0 (TT), +102.2 (FF)
+     - 0.0
+     - -8.9 at FF, 13 endpoints
+     - 0 after 9 extra iterations
+     - 0 after the router's 6th iteration; DRC and LVS pass
+     - 84,020 final
+     - 47.17% start, 50.26% final
    * - R30
      - 33987a8 (W19)
      - clock tree with CTS_CLUSTER_DIAMETER = 20 and CTS_CLUSTER_SIZE = 10, from R25's placement at 597b102, 1 thread (not taken into the flow)
@@ -300,5 +310,5 @@ R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gat
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
 R15 release attempt with the port registers at their pins, R16 release run with the read
 pointer copies, R17 placement of the texture queue with an output register, R18 output registers moved to
-their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off, R26 far clock sinks moved at the tree, R27 far clock sinks at the tree with a clock layer range, R28 threshold voltage ECO fixed, R30 tree with smaller sink clusters. The collector count is sized in
+their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off, R26 far clock sinks moved at the tree, R27 far clock sinks at the tree with a clock layer range, R28 threshold voltage ECO fixed, R29 release run, R30 tree with smaller sink clusters. The collector count is sized in
 sizing_collectors.rst.
