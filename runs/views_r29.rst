@@ -1,0 +1,78 @@
+Hand-off views of R29
+=====================
+
+``make views views-check VIEWS_RESULTS=<R29 results>`` built the hand-off views of release
+1.0 from R29's final database (597b102) and read them back, one session at a time, in
+about 35 minutes beside a route. The views are written to build/views and are not
+committed. How each view is written is in runs/views_r12.rst, and the shift SDC's scan
+enable case in runs/views_r21.rst; nothing in either has changed.
+
+Read-back
+---------
+
+.. code-block:: text
+
+   views-check: quickstep_rf is 332.640 by 222.480 um, class BLOCK
+   views-check: supply pin VSS with shapes M9 46 M8 31
+   views-check: supply pin VDD with shapes M9 46 M8 30
+   views-check: 2103 pins on the north M5
+   views-check: 68 pins on the south M5
+   views-check: 33 pins on the east M4
+   views-check: 1041 pins on the west M4
+   views-check: 7 blockages, outline blocked on M1 M2 M3 M4 M5 M6 M7
+   views-check: quickstep_rf_slow has 3247 ports, arcs hold 1108 setup 1108 combinational 3 {Reg Clk to Q} 2104 {min clock tree path} 1 {max clock tree path} 1
+   views-check: build/views/quickstep_rf.gds: top cells quickstep_rf, 241 cells, database unit 0.00025 um
+   views-check: 42 layers, 40260715 shapes
+   views-check: bounding box 0.000 0.000 332.640 222.480 um, abstract 332.64 by 222.48 um
+
+The typical and fast Liberty models have the same 3,247 ports and arcs as the slow one.
+
+.. list-table:: Hand-off SDC against the flow's SDC, OpenSTA on the netlist and SPEF without derates (ps)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, flow SDC
+     - setup, hand-off
+     - hold, flow SDC
+     - hold, hand-off
+     - unconstrained
+   * - func, SS
+     - 18.3
+     - 18.3
+     - 4.6
+     - 4.6
+     - 0
+   * - func, TT
+     - 90.9
+     - 90.1
+     - -2.7
+     - -1.9
+     - 0
+   * - func, FF
+     - 114.7
+     - 114.7
+     - -8.9
+     - -8.9
+     - 0
+   * - shift, SS
+     - 6,617.0
+     - 6,617.0
+     - 4.6
+     - 4.6
+     - 0
+   * - shift, TT
+     - 6,683.8
+     - 6,684.6
+     - -2.7
+     - -1.9
+     - 0
+   * - shift, FF
+     - 6,726.2
+     - 6,726.2
+     - -8.9
+     - -8.9
+     - 0
+
+At TT the two differ by 0.8 ps, within the check's 1 ps, as in R25; at SS and FF they are
+equal. The sign-off command's own timing, with its 5% derates, reads +9.3 ps setup at SS
+and -8.9 ps hold at FF on the same layout (runs/r29_release_run.rst).
