@@ -24,7 +24,8 @@ doc/release_1.0.rst). The block is **not signed off**. Sign-off ends in **SIGNOF
 25 checks pass, routing, DRC, LVS, IR drop and setup at every corner among them, and three
 stay open by small margins, each on its row of signoff/pending: hold at FF (-8.9 ps on 13
 SRAM write data pins), signal slew (14 pins at SS) and clock-pin slew (135.3 ps at TT on
-86 registers). Later commits change only the documents and run records.
+86 registers). Later commits change only documents, run records and the open items of
+signoff/pending.
 
 Bench, coverage and mutant figures come from `make test` at commit 672501a, whose RTL
 R29 implements unchanged. Layout figures come from R29 at 597b102.
