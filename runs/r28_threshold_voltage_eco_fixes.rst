@@ -4,7 +4,7 @@ R28 threshold voltage ECO on R25's route, fixed
 The ECO stage in its threshold-voltage-only form (flow/scripts/eco.tcl) took R25's routed
 setup from -62.0 to +0.9 ps by its own timing, but its hold step, which slows cells on hold
 misses where setup allows, never slowed a cell: ``eco: hold pass 0, ... 0 cells slowed`` in
-every run since e1dc25d. Its two slack helpers started their search for the worst slack
+every run since e1dc25d. Its two slack procedures started their search for the worst slack
 from 1.0, a nanosecond in intent, while the timer works in picoseconds, so every cell read
 at most 1.0 ps of setup slack and each trial swap was taken back at once. The setup swaps,
 which know nothing of hold, took R25's hold at the SRAM write data from -13.2 to -19.6 ps.
@@ -13,11 +13,11 @@ R28 ran the stage three times on a copy of R25's routed database (before its ECO
 followed by the final stage and ``signoff run --only timing``, in a scratch work tree at 3
 threads:
 
-- e1: swaps until +10 ps of setup slack, the helpers unchanged;
+- e1: swaps until +10 ps of setup slack, the procedures unchanged;
 - e2: as e1, and cells with less than 15 ps of hold slack kept out of the setup swaps.
-  With the helpers' bug every cell read under 15 ps, so no cell was swapped, which showed
+  With the procedures' bug every cell read under 15 ps, so no cell was swapped, which showed
   the bug;
-- e3: the helpers start from 1e9, swaps until +20 ps, and cells with less than 15 ps of
+- e3: the procedures start from 1e9, swaps until +20 ps, and cells with less than 15 ps of
   hold slack kept out of the setup swaps (597b102).
 
 .. list-table:: Sign-off timing on R25's route

@@ -105,7 +105,7 @@ RTL changes since R12, each a row of doc/design_review.rst:
 What the runs since R25 show (runs/r27_tree_trial_far_sinks_clock_layers.rst,
 runs/r28_threshold_voltage_eco_fixes.rst, runs/r29_release_run.rst,
 runs/r30_tree_cluster_diameter.rst):
-- The ECO's hold step had never slowed a cell: its slack helpers started from 1.0 in a
+- The ECO's hold step had never slowed a cell: its slack procedures started from 1.0 in a
   timer that works in picoseconds, so every trial swap was taken back. Fixed, with setup
   swaps to +20 ps that leave cells of little hold slack alone, it took R25's route from
   -4.6 ps setup and -19.6 ps hold at sign-off to -0.4 and -5.8 ps (R28), and R29 from
