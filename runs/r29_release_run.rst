@@ -92,6 +92,11 @@ one of the three slew pins there. The other slew pins are the select nets of the
 request output register, which rise past the limit once routed despite the margin. The
 clock-pin slew misses are registers under clock gates far from their leaf (R30).
 
+Hold cells by the end of their chains (tests/targets/hold_buffers.tcl): 3,231 on the tree
+stage's database (scan links 1,325, port inputs 937, macro pins 60, other 909; R21 3,325,
+R12 6,808 by the repair's line) and 3,955 on the final one (scan 1,487, port 1,036, macro
+97, other 1,335), after the 726 and 9 of global routing.
+
 The project's own scripts pass on the final database and netlist: scan shift through all
 16 chains of 1,047 to 1,058 flops with 0 errors, four-state on the RTL and the netlist, and
 the targets (outline as planned, starting utilization 47.17%, SLVT 11.25% of 84,020 cells,
