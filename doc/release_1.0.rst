@@ -5,8 +5,11 @@ Release 1.0 is the Quickstep-RF register file slice of commit 597b102: the RTL o
 review row W19 (33987a8), its reference model, testbench and texture request queue bench,
 the constraints of the functional and shift modes, the flow from synthesis to GDS with the
 ECO stage of threshold voltage swaps, the sign-off configuration and the hand-off view
-scripts. Commits after 597b102 change only documents, run records and the open items of
-signoff/pending, so a ``make signoff`` at any of them rebuilds the same layout.
+scripts. Commits after 597b102 change documents, run records and the open items of
+signoff/pending, and fold the two slack procedures of the ECO script (flow/scripts/eco.tcl)
+into one. Run on R29's routed database, the folded script wrote the same ECO database and
+constraints byte for byte, so a ``make signoff`` at any of these commits rebuilds the same
+layout.
 
 Its sign-off is run R29, ``make signoff`` from a clean checkout of 597b102 with the locked
 limits in place, at 14 threads in 3 h 28 min (runs/r29_release_run.rst). The verdict is

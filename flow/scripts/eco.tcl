@@ -66,21 +66,11 @@ proc slvt_share {} {
   return [expr {double($slvt) / $cells}]
 }
 
-proc setup_slack {name} {
+# worst slack_max or slack_min over a cell's outputs
+proc output_slack {name property} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc hold_slack {name} {
-  set worst 1e9
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-    set slack [get_property $pin slack_min]
+    set slack [get_property $pin $property]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
     }
@@ -113,7 +103,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
   set pass_swaps 0
   foreach name $names {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![vt_swappable $inst] || [hold_slack $name] < 15} continue
+    if {$inst eq "NULL" || ![vt_swappable $inst] || [output_slack $name slack_min] < 15} continue
     set faster [vt_variant [$inst getMaster] SL]
     if {$faster eq "NULL"} continue
     $inst swapMaster $faster
@@ -149,7 +139,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set reverted 0
   foreach swap $trial {
     lassign $swap inst master
-    if {[setup_slack [$inst getName]] < 20} {
+    if {[output_slack [$inst getName] slack_max] < 20} {
       $inst swapMaster $master
       incr reverted
     } else {

@@ -24,8 +24,9 @@ doc/release_1.0.rst). The block is **not signed off**. Sign-off ends in **SIGNOF
 25 checks pass, routing, DRC, LVS, IR drop and setup at every corner among them, and three
 stay open by small margins, each on its row of signoff/pending: hold at FF (-8.9 ps on 13
 SRAM write data pins), signal slew (14 pins at SS) and clock-pin slew (135.3 ps at TT on
-86 registers). Later commits change only documents, run records and the open items of
-signoff/pending.
+86 registers). Later commits change documents, run records and the open items of
+signoff/pending, and fold the ECO script's two slack procedures into one, which gives the
+same ECO database byte for byte on R29's route.
 
 Bench, coverage and mutant figures come from `make test` at commit 672501a, whose RTL
 R29 implements unchanged. Layout figures come from R29 at 597b102.
@@ -160,9 +161,7 @@ Open (each stands in signoff/pending or the design review with its figure):
   buffer and centre steps of cts_post.tcl and clock_leaves.tcl, as `duplicates` lists.
   They were not folded into one place, since each change to them means a new run from
   placement or the tree. The ECO's clock_sinks.tcl repeats the driver lookup of
-  output_registers.tcl and clock_balance.tcl in the same way. In flow/scripts/eco.tcl,
-  `setup_slack` and `hold_slack` differ only in the slack they read; they stay as R29 ran
-  them, so that the flow of release 1.0 is the one its sign-off run used.
+  output_registers.tcl and clock_balance.tcl in the same way.
 
 ## Use
 
