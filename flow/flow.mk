@@ -43,9 +43,13 @@ flow-route:
 
 # ECO on the routed database: threshold voltage swaps on the extraction of the routed wires, which move no wire.
 # Its database takes the place of the route stage's, so that the final stage starts from it.
-# ECO_REPAIR=1 first repairs far clock sinks, slew, setup and hold on the routed parasitics and routes the changed
-# nets again. That route stopped with DRT-1231 on R21's and R25's databases (three runs), so it is not the default.
+# ECO_REPAIR=1 first repairs long clock wires, far clock sinks, slew and hold on the routed parasitics (no setup
+# repair, which resized cells all over the die) and routes only the changed nets again. That route stopped with
+# DRT-1231 (a pin without access point, on a register that the repair had not touched) on R21's and R25's
+# databases, three runs in all; each attempt that stops so now strips the wires around the pins that it names
+# (eco_access.tcl) and starts again, up to five attempts.
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/quickstep_rf/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/quickstep_rf/base
 ECO_SCRIPTS = $(FLOW_ROOT)/flow/scripts
 ECO_REPAIR ?= 0
 ifeq ($(ECO_REPAIR),1)
@@ -57,7 +61,17 @@ flow-eco:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 ifeq ($(ECO_REPAIR),1)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
-	LD_PRELOAD=$(ROUTE_MALLOC) $(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	rm -f $(FLOW_RESULTS)/5_4_eco_access.odb $(FLOW_RESULTS)/5_4_eco_route.odb
+	db=5_4_eco_repair.odb; \
+	for attempt in 1 2 3 4 5; do \
+	  ECO_ROUTE_DB=$$db LD_PRELOAD=$(ROUTE_MALLOC) $(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt && break; \
+	  pins=$$(grep -o 'Pin [^ ]* does not have access point' $(FLOW_LOGS)/5_4_eco_route_$$attempt.log | cut -d' ' -f2 | sort -u); \
+	  if [ -z "$$pins" ] || [ $$attempt = 5 ]; then exit 1; fi; \
+	  ECO_ROUTE_DB=$$db ECO_ACCESS_PINS="$$pins" $(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_access.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_access_$$attempt || exit 1; \
+	  db=5_4_eco_access.odb; \
+	done
 	$(ECO_SWAP_ENV) $(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_route_extract
 endif
 	$(ECO_SWAP_ENV) $(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco

@@ -144,3 +144,50 @@ proc repair_far_clock_sinks {limit reach window} {
   puts "clock sinks: $far registers over $limit um from their leaf, $moved moved, $copies leaf copies"
   return [list $far $moved $copies]
 }
+
+# long clock wires
+# A clock buffer more than limit um from the buffer that drives it, whose input slews by more than slew_limit ps at
+# some corner, gets a buffer of its own kind half way, so that neither half carries the whole wire. It is meant
+# for the routed parasitics, with a bound near the limit of 320 ps: on R29's route one clock buffer input was over
+# it (clkbuf_leaf_102_clk/A, 80 um from delaybuf_52_clk), where on placement parasitics 34 buffers of the trunk
+# over 50 um from their driver read over 250 ps at the slow corner.
+proc repair_long_clock_wires {limit slew_limit} {
+  set block [ord::get_db_block]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_sink_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach load [$net getITerms] {
+      if {$load eq $driver} continue
+      set sink [$load getInst]
+      if {![string match BUF* [[$sink getMaster] getName]]} continue
+      lassign [$sink getLocation] x1 y1
+      set slew [get_property [sta::find_pin [$sink getName]/A] slew_max]
+      if {[clock_sink_distance $inst $x1 $y1] > $limit && $slew > $slew_limit} {
+        lappend far [list $net $inst $load]
+      }
+    }
+  }
+  foreach item $far {
+    lassign $item net inst load
+    set sink [$load getInst]
+    lassign [$inst getLocation] x0 y0
+    lassign [$sink getLocation] x1 y1
+    set name "[$sink getName]_half"
+    set half [odb::dbInst_create $block [$sink getMaster] $name]
+    set half_net [odb::dbNet_create $block ${name}_clk]
+    $half_net setSigType CLOCK
+    $load disconnect
+    [$half findITerm A] connect $net
+    [$half findITerm Y] connect $half_net
+    $load connect $half_net
+    $half setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $half setPlacementStatus PLACED
+    puts "clock wires: [$net getName] [format %.1f [clock_sink_distance $inst $x1 $y1]] um, $name added"
+  }
+  puts "clock wires: [llength $far] buffers on clock wires over $limit um and $slew_limit ps"
+  return [llength $far]
+}

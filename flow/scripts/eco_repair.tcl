@@ -39,18 +39,25 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# clock sinks far from their leaf
-repair_far_clock_sinks 30 15 15
+# Only the misses that the threshold voltage stage cannot reach are repaired here, with as few new cells as
+# possible: every cell that changes takes its nets out of the routed wiring. R23's and R25's form of this stage
+# also ran the setup repair, which resized cells all over the die, and stripped every net within 3 um of a changed
+# cell: 32,000 nets, whose route took 70 minutes to its 2nd iteration. Setup is left to the threshold voltage
+# stage after the route.
 
-# slew, capacitance, then setup and hold
-# tex_req_ready's tree is left as it is: it crosses some 400 um from the south-west corner to the output register,
-# and on R21 the repair spent over 1,000 iterations on its 494 endpoints without gain. Its input delay is eased
-# by 200 ps for the setup repair only, so that the repair reaches the other endpoints.
-repair_design_helper
-set_input_delay {*}[at_mean_arrival clk] -max 450 [get_ports tex_req_ready]
-repair_timing_helper -setup
-set_input_delay {*}[at_mean_arrival clk] -max 650 [get_ports tex_req_ready]
-repair_timing_helper -hold
+# long clock wires between buffers (R29: 80 um from delaybuf_52_clk to clkbuf_leaf_102_clk, 0.322 ns of slew at
+# FF, and the SRAM behind it missed hold at its write data)
+repair_long_clock_wires 50 300
+
+# clock sinks far from their leaf (R29: 291 registers under clock gates over 30 um from their leaf buffer)
+if {![info exists ::env(ECO_FAR_SINKS)] || $::env(ECO_FAR_SINKS)} {
+  repair_far_clock_sinks 30 15 15
+}
+
+# slew and capacitance on the routed parasitics, then hold with a smaller margin than at global routing, since the
+# routed wires are known here
+repair_design -slew_margin 10 -verbose
+repair_timing -hold -hold_margin 4 -setup_margin 0 -verbose
 eco_route_report "after repair"
 
 # legalize only the new and resized cells
@@ -68,63 +75,28 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# nets beside the new and resized cells
-# With only the changed nets stripped, the router stopped in its third pass on R23 with DRT-1231, a pin without
-# access point on an unchanged register beside a new cell. Every net on a cell within 3 um of a new or resized
-# cell is therefore stripped and routed again too.
-set bin 5000
-set bins [dict create]
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $inst
-}
-set beside [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq [[$inst getMaster] getName]} continue
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - 3000}]
-  set x1 [expr {[$box xMax] + 3000}]
-  set y0 [expr {[$box yMin] - 3000}]
-  set y1 [expr {[$box yMax] + 3000}]
-  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins "$bx $by"]} continue
-      foreach other [dict get $bins "$bx $by"] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-        dict set beside [$other getName] $other
-      }
-    }
-  }
-}
-set beside_nets [dict create]
-dict for {name inst} $beside {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set beside_nets [$net getName] $net
-    }
-  }
-}
-puts "eco route: [dict size $beside] cells beside new or resized cells, [dict size $beside_nets] nets on them"
-
 # wires of the changed nets
 # The detailed router keeps every wire it finds, so a net whose pins changed or moved is stripped of its old wire
-# and routed again from its new guide.
+# and routed again from its new guide. A pin that the router then finds no access to (DRT-1231) is handled by the
+# route stage (eco_access.tcl).
 set changed 0
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_masters [$inst getName]] || [dict get $before_masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    incr new_cells
+  }
+}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [eco_net_signature $net]
-      && ![dict exists $beside_nets $name]} continue
+  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [eco_net_signature $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   incr changed
 }
-puts "eco route: $changed nets to route again"
+puts "eco route: $new_cells new or resized cells, $changed nets to route again"
 global_route -end_incremental
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
