@@ -135,11 +135,16 @@ Open (each stands in signoff/pending or the design review with its figure):
   every gate is an ICGx1. A stronger gate with a second leaf at the far registers, or gate
   groups formed from placement, is the next fix; moving the registers to leaf copies at
   the tree (R26, R27) and smaller clusters (R30) did not serve.
-- The ECO stage with routing (`ECO_REPAIR=1`: far clock sinks, slew, setup and hold
-  repaired on the routed wires, the changed nets routed again) stopped three times with
-  DRT-1231 on a register pin that its repair did not touch (R23, R25 twice); it is not the
-  default. Destroying the wires of the nets on that pin as well and routing again is a
-  known remedy for DRT-1231 after an ECO; it has not been tried here.
+- The ECO stage with routing (`ECO_REPAIR=1`) stopped three times with DRT-1231 on a
+  register pin that its repair did not touch (R23, R25 twice). Its reworked form
+  (c12830a) repairs only long clock wires, far clock sinks, slew and hold, strips only the
+  changed nets, and, where the route stops with DRT-1231, strips the wires on and around
+  the named cells and starts the route again. R31 runs it on a route of the release design
+  (runs/r31_eco_with_routing.rst): its repair inserted 4 half-way clock buffers, 52 leaf
+  copies for 296 far registers, 21 slew buffers and 323 hold buffers (868 nets to route),
+  but times every changed net without its wire, the new clock nets too, so its setup
+  reading fell from -56.1 to -101.5 ps and its hold repair worked on clocks that the route
+  does not keep. It is not the default; `make signoff` runs the threshold voltage ECO.
 - The global router ignores the clock layer range (R27), so the tree's wire estimate on M5
   and its routed wires on M2 and M3 differ (127 ps against 89 ps on the wire above the
   SRAM branch in R25).
