@@ -46,17 +46,27 @@ proc clock_sink_arrival {inst} {
   return [get_property [sta::find_pin [$inst getName]/Y] arrival_max_rise]
 }
 
-proc repair_far_clock_sinks {limit reach window} {
-  set block [ord::get_db_block]
-
-  # leaf buffers by branch
-  set leaves [dict create]
-  foreach net [$block getNets] {
+# clock nets driven by a buffer, each as {net driver_iterm buffer}
+proc clock_buffer_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [clock_sink_driver $net]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend found [list $net $driver $inst]
+  }
+  return $found
+}
+
+proc repair_far_clock_sinks {limit reach window} {
+  set block [ord::get_db_block]
+
+  # leaf buffers by branch
+  set leaves [dict create]
+  foreach item [clock_buffer_nets] {
+    lassign $item net driver inst
     set registers 0
     foreach iterm [$net getITerms] {
       if {[clock_sink_register [$iterm getInst]]} {
@@ -154,12 +164,8 @@ proc repair_far_clock_sinks {limit reach window} {
 proc repair_long_clock_wires {limit slew_limit} {
   set block [ord::get_db_block]
   set far {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [clock_sink_driver $net]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+  foreach item [clock_buffer_nets] {
+    lassign $item net driver inst
     foreach load [$net getITerms] {
       if {$load eq $driver} continue
       set sink [$load getInst]
