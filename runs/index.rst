@@ -302,6 +302,16 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - not routed
      - not recorded
      - not recorded
+   * - R31
+     - 33987a8 (W19)
+     - stages to route from a clean checkout of 448478c at 14 threads (R29's figures again), then the reworked ECO with routing (c12830a, ECO_REPAIR=1): 4 half-way clock buffers, 52 leaf copies, 21 slew and 323 hold buffers; route stopped with DRT-1231 on R25's pin in its 2nd iteration, second attempt after the remedy not recorded
+     - -101.5 by the repair's own timing (changed nets without wire)
+     - -8.2 by the same
+     - -10.2 by the same
+     - 0 (as R29)
+     - first attempt: 4,930, 1,726, then DRT-1231
+     - not recorded
+     - not recorded
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
@@ -310,5 +320,5 @@ R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gat
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
 R15 release attempt with the port registers at their pins, R16 release run with the read
 pointer copies, R17 placement of the texture queue with an output register, R18 output registers moved to
-their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off, R26 far clock sinks moved at the tree, R27 far clock sinks at the tree with a clock layer range, R28 threshold voltage ECO fixed, R29 release run, R30 tree with smaller sink clusters. The collector count is sized in
+their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off, R26 far clock sinks moved at the tree, R27 far clock sinks at the tree with a clock layer range, R28 threshold voltage ECO fixed, R29 release run, R30 tree with smaller sink clusters, R31 ECO with routing in its reworked form. The collector count is sized in
 sizing_collectors.rst.

@@ -56,5 +56,41 @@ The route
 ---------
 
 The first attempt read the repair's database (868 nets without wire). Its 0th iteration
-covered the whole die in 27 minutes with 4,930 violations.
-The route had not ended when this part of the record was written (17:55).
+covered the whole die in 27 minutes with 4,930 violations, its 1st took 31 minutes to
+1,726 violations at a peak of 40.3 GB, and five minutes into its 2nd iteration it stopped
+on the very pin of R25's two attempts, which this repair did not touch either:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4930.
+   [INFO DRT-0199]   Number of violations = 1726.
+   [INFO DRT-0267] cpu time = 06:48:41, elapsed time = 00:31:07, memory = 5879.50 (MB), peak = 40275.47 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin g_slice\[1\].u_slice.g_bank\[2\].u_read.g_group\[1\].data_reg\[21\]$_DFF_P_/SI does not have access point
+
+So DRT-1231 does not come from the number of stripped nets (32,000 in R25, 868 here): the
+same pin loses its access whenever the route runs again on this placement. The stage's
+remedy then ran as written (flow.mk, eco_access.tcl):
+
+.. code-block:: text
+
+   eco access: g_slice\[1\].u_slice.g_bank\[2\].u_read.g_group\[1\].data_reg\[21\]$_DFF_P_/SI, 22 cells within 1.0 um
+   eco access: 57 nets stripped
+
+and the second attempt started at 18:25 from that database. Each attempt repeats the 0th
+and 1st iterations, about an hour. The session ended before the second attempt reached
+its 2nd iteration, so this record has no route, no extraction, no threshold voltage ECO
+and no sign-off figure of R31.
+
+Open
+----
+
+- Whether stripping the wires around the pin lets the router past it: the second attempt
+  is not recorded to its end.
+- The repair's clocks: the half-way buffers and the leaf copies should be routed and
+  extracted before the slew and hold repair works on them (see above).
+- The hold repair inserted buffers on write-data paths of the slice 0 SRAMs whose setup
+  its own timing then read at -102.3 ps; with a setup margin it would leave them.
+- A route of the same placement that gets past this pin at once would save an hour an
+  attempt: the pin's cell and its neighbours, and why the full route reaches it while an
+  incremental one does not, are not traced.
