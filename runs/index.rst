@@ -304,7 +304,7 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - not recorded
    * - R31
      - 33987a8 (W19)
-     - stages to route from a clean checkout of 448478c at 14 threads (R29's figures again), then the reworked ECO with routing (c12830a, ECO_REPAIR=1): 4 half-way clock buffers, 52 leaf copies, 21 slew and 323 hold buffers; route stopped with DRT-1231 on R25's pin in its 2nd iteration, second attempt after the remedy not recorded
+     - stages to route from a clean checkout of 448478c at 14 threads (R29's figures again), then the reworked ECO with routing (c12830a, ECO_REPAIR=1): 4 half-way clock buffers, 52 leaf copies, 21 slew and 323 hold buffers; route stopped with DRT-1231 on R25's pin in its 2nd iteration, second attempt after the remedy past that point at 50% of its 2nd iteration, not recorded to its end
      - -101.5 by the repair's own timing (changed nets without wire)
      - -8.2 by the same
      - -10.2 by the same

@@ -78,15 +78,17 @@ remedy then ran as written (flow.mk, eco_access.tcl):
    eco access: 57 nets stripped
 
 and the second attempt started at 18:25 from that database. Each attempt repeats the 0th
-and 1st iterations, about an hour. The session ended before the second attempt reached
-its 2nd iteration, so this record has no route, no extraction, no threshold voltage ECO
-and no sign-off figure of R31.
+and 1st iterations, about an hour. The second attempt ended its 0th iteration with 5,207
+violations and its 1st with 1,736, and at 19:35 its 2nd iteration stood at 50% with 1,707
+violations and no DRT-1231, past the point (40%) where the first attempt had stopped.
+The route had not ended when the session closed, so this record has no routed result, no
+extraction, no threshold voltage ECO and no sign-off figure of R31.
 
 Open
 ----
 
-- Whether stripping the wires around the pin lets the router past it: the second attempt
-  is not recorded to its end.
+- Stripping the wires around the pin let the router past the point of the first stop, but
+  the second attempt is not recorded to its end.
 - The repair's clocks: the half-way buffers and the leaf copies should be routed and
   extracted before the slew and hold repair works on them (see above).
 - The hold repair inserted buffers on write-data paths of the slice 0 SRAMs whose setup

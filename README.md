@@ -147,7 +147,8 @@ Open (each stands in signoff/pending or the design review with its figure):
   does not keep. Its route stopped again with DRT-1231, in its 2nd iteration after an hour,
   on the same register pin as R25's, so the miss does not come from the number of stripped
   nets (868 here, 32,000 in R25). The remedy stripped 57 more nets around that cell and
-  started a second attempt, whose end is not recorded. No sign-off figure of R31 exists.
+  started a second attempt, which got past that point (50% of its 2nd iteration, 1,707
+  violations, no DRT-1231) but whose end is not recorded. No sign-off figure of R31 exists.
   It is not the default; `make signoff` runs the threshold voltage ECO.
 - The global router ignores the clock layer range (R27), so the tree's wire estimate on M5
   and its routed wires on M2 and M3 differ (127 ps against 89 ps on the wire above the
