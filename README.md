@@ -26,7 +26,9 @@ stay open by small margins, each on its row of signoff/pending: hold at FF (-8.9
 SRAM write data pins), signal slew (14 pins at SS) and clock-pin slew (135.3 ps at TT on
 86 registers). Later commits change documents, run records and the open items of
 signoff/pending, and fold the ECO script's two slack procedures into one, which gives the
-same ECO database byte for byte on R29's route.
+same ECO database byte for byte on R29's route. Commits from c12830a on also rework the
+ECO stage with routing (`ECO_REPAIR=1`), which `make signoff` does not run; its run R31
+has no sign-off figure (see Open).
 
 Bench, coverage and mutant figures come from `make test` at commit 672501a, whose RTL
 R29 implements unchanged. Layout figures come from R29 at 597b102.
