@@ -304,12 +304,12 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - not recorded
    * - R31
      - 33987a8 (W19)
-     - stages to route from a clean checkout of 448478c at 14 threads (R29's figures again), then the reworked ECO with routing (c12830a, ECO_REPAIR=1): 4 half-way clock buffers, 52 leaf copies, 21 slew and 323 hold buffers; route stopped with DRT-1231 on R25's pin in its 2nd iteration, second attempt after the remedy past that point at 50% of its 2nd iteration, not recorded to its end
-     - -101.5 by the repair's own timing (changed nets without wire)
-     - -8.2 by the same
-     - -10.2 by the same
+     - stages to route from a clean checkout of 448478c at 14 threads (R29's figures again), then the reworked ECO with routing (c12830a, ECO_REPAIR=1): 4 half-way clock buffers, 52 leaf copies, 21 slew and 323 hold buffers; route stopped twice with DRT-1231 on SI pins, third attempt to 0 violations; threshold voltage ECO, final, make signoff-checks: worse than R29, not taken
+     - -10.0 (SS) at sign-off; -101.5 by the repair's own timing (changed nets without wire)
+     - 0.013 (SS, 4 endpoints)
+     - -50.6 at FF, 70 endpoints; -30.0 at SS, -27.2 at TT
      - 0 (as R29)
-     - first attempt: 4,930, 1,726, then DRT-1231
+     - third attempt: 5,306, 1,733, 1,659, 28, 0 (1 h 27 min, peak 40.2 GB); DRC and LVS pass
      - not recorded
      - not recorded
 

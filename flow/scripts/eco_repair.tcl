@@ -2,8 +2,12 @@ source [file join [file dirname [info script]] eco_load.tcl]
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
 # parasitics of the routed wires
-# The database holds no global routes, and the estimator refuses to mix its own values with these, so a net that
-# the steps below change is timed without its wire (EST-0027) until the extraction after the route.
+# The database holds no global routes, so a net that the steps below change is timed without its wire (EST-0027)
+# until the extraction after the route. R31 showed what that costs: its far-sink copies read early and its slew
+# buffers were sized for no wire, and its route gave -50.6 ps of hold at FF and 25 slew pins at SS by sign-off.
+# Tried on R29's route: a global route and its estimate of every net, then the SPEF over it. The SPEF drops the
+# estimate (1,407 drivers left without parasitics), a hold repair then annotates the nets that it changes, but
+# repair_design stops with EST-0104 (inconsistent parasitics state); so not used.
 read_spef -corner slow $::eco_spef
 read_spef -corner fast $::eco_spef
 
@@ -47,10 +51,16 @@ global_route -start_incremental
 
 # long clock wires between buffers (R29: 80 um from delaybuf_52_clk to clkbuf_leaf_102_clk, 0.322 ns of slew at
 # FF, and the SRAM behind it missed hold at its write data)
+# The half-way buffers stay without wire until the extraction (insert_buffer in their place stops with SIGFPE in
+# the detailed placer's legalCellPos, whose grid this session has not built). On R29's route they read the slice 0
+# bank 1 SRAM clock 114 ps earlier without wire, and 62 ps earlier on a global-route estimate of every net.
 repair_long_clock_wires 50 300
 
 # clock sinks far from their leaf (R29: 291 registers under clock gates over 30 um from their leaf buffer)
-if {![info exists ::env(ECO_FAR_SINKS)] || $::env(ECO_FAR_SINKS)} {
+# Off unless ECO_FAR_SINKS=1: in R31 each leaf copy sat by its far registers at the end of a long wire from the
+# gate's buffer, which added up to 75 ps of clock latency to them (hold -50.6 ps at sign-off, on scan paths into
+# them), and its cells are placed through odb, so that their nets are not estimated.
+if {[info exists ::env(ECO_FAR_SINKS)] && $::env(ECO_FAR_SINKS)} {
   repair_far_clock_sinks 30 15 15
 }
 

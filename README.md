@@ -28,7 +28,7 @@ SRAM write data pins), signal slew (14 pins at SS) and clock-pin slew (135.3 ps 
 signoff/pending, and fold the ECO script's two slack procedures into one, which gives the
 same ECO database byte for byte on R29's route. Commits from c12830a on also rework the
 ECO stage with routing (`ECO_REPAIR=1`), which `make signoff` does not run; its run R31
-has no sign-off figure (see Open).
+routed and signed off worse than R29 and is not taken (see Open).
 
 Bench, coverage and mutant figures come from `make test` at commit 672501a, whose RTL
 R29 implements unchanged. Layout figures come from R29 at 597b102.
@@ -136,22 +136,26 @@ Open (each stands in signoff/pending or the design review with its figure):
   over 30 um from their leaf buffer, in gate groups of 32 whose registers are spread;
   every gate is an ICGx1. A stronger gate with a second leaf at the far registers, or gate
   groups formed from placement, is the next fix; moving the registers to leaf copies at
-  the tree (R26, R27) and smaller clusters (R30) did not serve.
+  the tree (R26, R27) and smaller clusters (R30) did not serve; leaf copies on the routed
+  database cut it to 65.8 ps on 2 pins (R31) but added up to 75 ps of latency that
+  nothing balanced, so hold failed.
 - The ECO stage with routing (`ECO_REPAIR=1`) stopped three times with DRT-1231 on a
   register pin that its repair did not touch (R23, R25 twice). Its reworked form
   (c12830a) repairs only long clock wires, far clock sinks, slew and hold, strips only the
   changed nets, and, where the route stops with DRT-1231, strips the wires on and around
-  the named cells and starts the route again. R31 runs it on a route of the release design
-  (runs/r31_eco_with_routing.rst): its repair inserted 4 half-way clock buffers, 52 leaf
-  copies for 296 far registers, 21 slew buffers and 323 hold buffers (868 nets to route),
-  but times every changed net without its wire, the new clock nets too, so its setup
-  reading fell from -56.1 to -101.5 ps and its hold repair worked on clocks that the route
-  does not keep. Its route stopped again with DRT-1231, in its 2nd iteration after an hour,
-  on the same register pin as R25's, so the miss does not come from the number of stripped
-  nets (868 here, 32,000 in R25). The remedy stripped 57 more nets around that cell and
-  started a second attempt, which got past that point (50% of its 2nd iteration, 1,707
-  violations, no DRT-1231) but whose end is not recorded. No sign-off figure of R31 exists.
-  It is not the default; `make signoff` runs the threshold voltage ECO.
+  the named cells and starts the route again. R31 ran it on a route of the release design
+  to the end (runs/r31_eco_with_routing.rst): 4 half-way clock buffers, 52 leaf copies for
+  296 far registers, 21 slew and 323 hold buffers; DRT-1231 stopped the route twice, on
+  the SI pins of two registers that no step had touched, and the third attempt reached 0
+  violations (1 h 27 min, peak 40.2 GB). Its leaf copies cut clock-pin slew to 65.8 ps
+  on 2 pins, but its sign-off is worse than R29's in every other timing class (hold
+  -50.6 ps at FF on 70 endpoints, setup -10.0 ps at SS, 25 slew pins, worst 452 ps),
+  because the repair times every net that it changes without its wire: the leaf copies sit
+  at the end of long wires that add up to 75 ps of clock latency to the far registers,
+  and the slew buffers were sized for no wire. Far-sink copies on the routed database are
+  now off unless `ECO_FAR_SINKS=1`. A global-route estimate under the SPEF was tried and
+  stops `repair_design` with EST-0104. It is not the default; `make signoff` runs the
+  threshold voltage ECO.
 - The global router ignores the clock layer range (R27), so the tree's wire estimate on M5
   and its routed wires on M2 and M3 differ (127 ps against 89 ps on the wire above the
   SRAM branch in R25).
