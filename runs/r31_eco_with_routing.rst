@@ -183,6 +183,10 @@ Sign-off
    PASS  lvs          7 of 7 items passed
    SIGNOFF OPEN quickstep_rf (not signed off): 25 passed; open: slack, clocks, electrical
 
+The project's own scripts in the same target passed on the final netlist and database:
+scan shift (1,218 shifts, 0 errors), four-state on RTL and netlist (0 cycles with an
+unknown value), and the targets script (worst read slack positive in all 16 banks).
+
 The leaf copies did what they were for: clock-pin slew fell from 135.3 ps on 86 pins to
 65.8 ps on 2 pins (``g_slice[1].u_slice.read_done[1]``, not a far-sink register). They
 did it by moving the long wire in front of a copy of the leaf buffer, where it adds
@@ -223,11 +227,24 @@ release.
 Open
 ----
 
-- The ECO repair times a net that it changes without wire. A global-route estimate of
-  every net with the SPEF read over it was tried on R29's route: the hold repair then
-  annotates the nets it changes, but ``repair_design`` stops with EST-0104 (inconsistent
-  parasitics state). ``insert_buffer`` in place of the odb edit of the half-way clock
-  buffers stops with SIGFPE in the detailed placer's ``legalCellPos``.
+- The ECO repair times a net that it changes without wire. Trials on R29's route, repair
+  only, not routed (eco_repair.tcl at 7f6587e with these edits, 8 threads):
+
+  - A global route and its estimate of every net, then the SPEF over it: the SPEF drops
+    the estimate (1,407 drivers without parasitics, as with the SPEF alone), and a hold
+    repair annotates the nets that it changes. ``repair_design`` stops in that state with
+    EST-0104 (inconsistent parasitics state), and so does the hold repair once the
+    half-way clock buffers have been made through odb; with the hold repair first, it
+    inserted 13 hold buffers and stopped (RSZ-0064) at -10.2 ps on
+    ``u_tex_return.ret_data[53]/D``, an input port path that already carries two hold
+    buffers and that sign-off did not report in R29. Its figures: hold -12.2 to -10.2 ps
+    by its own timing; 184 new or resized cells, 365 nets to route. Not routed, since it
+    would leave R29's misses where they are.
+  - ``insert_buffer`` in place of the odb edit of the half-way clock buffers stops with
+    SIGFPE in the detailed placer's ``legalCellPos``.
+  - The ECO's own hold view and sign-off's differ on the input port paths of
+    ``tex_ret_data`` (-10.2 ps here, met at sign-off in R29); which of the two constraints
+    sets is right for those ports is not traced.
 - Far-sink copies on the routed database are off by default from now on
   (``ECO_FAR_SINKS=1`` turns them on). They cut clock-pin slew to 65.8 ps on 2 pins, so
   the fix serves; what it lacks is the latency of the far registers, which a copy driven
