@@ -43,9 +43,10 @@ flow-route:
 
 # ECO on the routed database: threshold voltage swaps on the extraction of the routed wires, which move no wire.
 # Its database takes the place of the route stage's, so that the final stage starts from it.
-# ECO_REPAIR=1 first repairs long clock wires, slew and hold on the routed parasitics (no setup repair, which
-# resized cells all over the die; far clock sinks only with ECO_FAR_SINKS=1) and routes only the changed nets
-# again. That route stopped with DRT-1231 (a pin without access point, on a register that the repair had not
+# ECO_REPAIR=1 first splits clock wires over 50 um whose buffer input is over the slew limit, on the routed
+# parasitics (no setup repair, which resized cells all over the die; far clock sinks, slew and hold only with
+# ECO_FAR_SINKS=1, ECO_SLEW=1 and ECO_HOLD=1, since they time the nets they change without wire) and routes only
+# the changed nets again. That route stopped with DRT-1231 (a pin without access point, on a register that the repair had not
 # touched) on R21's and R25's databases, and twice in R31; each attempt that stops so strips the wires around the
 # pins that it names (eco_access.tcl) and starts again, up to five attempts. R31's third attempt reached 0
 # violations, but its sign-off was worse than R29's in every timing class, since the repair times the nets that it

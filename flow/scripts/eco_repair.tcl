@@ -54,7 +54,11 @@ global_route -start_incremental
 # The half-way buffers stay without wire until the extraction (insert_buffer in their place stops with SIGFPE in
 # the detailed placer's legalCellPos, whose grid this session has not built). On R29's route they read the slice 0
 # bank 1 SRAM clock 114 ps earlier without wire, and 62 ps earlier on a global-route estimate of every net.
-repair_long_clock_wires 50 300
+# The bound is the slew limit itself (320 ps): R31 used 300 ps and also split the wires to clkbuf_leaf_0, 1 and 2,
+# none of them over the limit, and so moved the clock of everything behind them; R31's routed database also had
+# -13 ps of hold on the write data of the slice 0 bank 0 SRAM by the ECO's own timing, which R29 did not have (not
+# traced to one cause).
+repair_long_clock_wires 50 320
 
 # clock sinks far from their leaf (R29: 291 registers under clock gates over 30 um from their leaf buffer)
 # Off unless ECO_FAR_SINKS=1: in R31 each leaf copy sat by its far registers at the end of a long wire from the
@@ -65,9 +69,15 @@ if {[info exists ::env(ECO_FAR_SINKS)] && $::env(ECO_FAR_SINKS)} {
 }
 
 # slew and capacitance on the routed parasitics, then hold with a smaller margin than at global routing, since the
-# routed wires are known here
-repair_design -slew_margin 10 -verbose
-repair_timing -hold -hold_margin 4 -setup_margin 0 -verbose
+# routed wires are known here. Both only on request (ECO_SLEW=1, ECO_HOLD=1): they time the nets that they change
+# without wire, and in R31 their buffers drove long wires that they had not seen (hold29547/Y 450 ps of slew, the
+# slew buffers wire29491 to wire29502 up to 437 ps), so slew got worse at sign-off (25 pins against R29's 14).
+if {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW)} {
+  repair_design -slew_margin 10 -verbose
+}
+if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD)} {
+  repair_timing -hold -hold_margin 4 -setup_margin 0 -verbose
+}
 eco_route_report "after repair"
 
 # legalize only the new and resized cells
