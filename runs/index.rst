@@ -312,6 +312,16 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - third attempt: 5,306, 1,733, 1,659, 28, 0 (1 h 27 min, peak 40.2 GB); DRC and LVS pass
      - not recorded
      - not recorded
+   * - R32
+     - 33987a8 (W19)
+     - ECO with routing narrowed (97ba3d4): one half-way clock buffer on clkbuf_leaf_102_clk, 2 nets to route, on R29's route; DRT-1231 on R25's pin in the 2nd iteration, second attempt stopped by hand
+     - -102.1 by the repair's own timing (the two halves without wire)
+     - not recorded
+     - -67.3 by the same (R29's route: -8.96 at the SRAM write data)
+     - 0 (as R29)
+     - 1,586, 1,572, then DRT-1231
+     - not recorded
+     - not recorded
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
@@ -320,5 +330,5 @@ R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gat
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
 R15 release attempt with the port registers at their pins, R16 release run with the read
 pointer copies, R17 placement of the texture queue with an output register, R18 output registers moved to
-their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off, R26 far clock sinks moved at the tree, R27 far clock sinks at the tree with a clock layer range, R28 threshold voltage ECO fixed, R29 release run, R30 tree with smaller sink clusters, R31 ECO with routing in its reworked form. The collector count is sized in
+their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off, R26 far clock sinks moved at the tree, R27 far clock sinks at the tree with a clock layer range, R28 threshold voltage ECO fixed, R29 release run, R30 tree with smaller sink clusters, R31 ECO with routing in its reworked form, R32 ECO with routing with one clock wire split. The collector count is sized in
 sizing_collectors.rst.

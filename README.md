@@ -154,8 +154,13 @@ Open (each stands in signoff/pending or the design review with its figure):
   at the end of long wires that add up to 75 ps of clock latency to the far registers,
   and the slew buffers were sized for no wire. Far-sink copies on the routed database are
   now off unless `ECO_FAR_SINKS=1`. A global-route estimate under the SPEF was tried and
-  stops `repair_design` with EST-0104. It is not the default; `make signoff` runs the
-  threshold voltage ECO.
+  stops `repair_design` with EST-0104. From 97ba3d4 the stage only splits clock wires
+  whose buffer input is over the 320 ps limit (slew and hold repair on request). R32
+  (runs/r32_eco_clock_wire.rst) ran it on R29's route: one half-way buffer on
+  `clkbuf_leaf_102_clk`, 2 nets to route, yet the router found 1,586 violations after its
+  0th iteration and stopped with DRT-1231 on R25's pin again, so these stops do not come
+  from the ECO's changes; stopped by hand, no sign-off figure. It is not the default;
+  `make signoff` runs the threshold voltage ECO.
 - The global router ignores the clock layer range (R27), so the tree's wire estimate on M5
   and its routed wires on M2 and M3 differ (127 ps against 89 ps on the wire above the
   SRAM branch in R25).
