@@ -28,7 +28,11 @@ SRAM write data pins), signal slew (14 pins at SS) and clock-pin slew (135.3 ps 
 signoff/pending, and fold the ECO script's two slack procedures into one, which gives the
 same ECO database byte for byte on R29's route. Commits from c12830a on also rework the
 ECO stage with routing (`ECO_REPAIR=1`), which `make signoff` does not run; its run R31
-routed and signed off worse than R29 and is not taken (see Open).
+routed and signed off worse than R29 and is not taken, and R32 (its narrowed form at
+97ba3d4) was stopped by DRT-1231 before a sign-off figure (see Open). From 597b102 up to
+13424ac no commit changes the RTL, the constraints or a step that `make signoff` runs,
+but for 448478c, whose ECO script writes R29's ECO database byte for byte; the figures
+below are R29's and were not run again at the head.
 
 Bench, coverage and mutant figures come from `make test` at commit 672501a, whose RTL
 R29 implements unchanged. Layout figures come from R29 at 597b102.
