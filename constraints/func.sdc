@@ -20,9 +20,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# fakeram_256x128 has only a typical view, so it gets twice the cell derate.
+# fakeram_256x128 has only a typical view, so it gets twice the cell derate, and its setup and hold checks take 10%
+# (55 ps each); the timer applies the early check derate to hold, so hold takes an early value above 1.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # drivers and loads
 # Every neighbour drives a port from a register or a buffer of about this strength.

@@ -31,6 +31,7 @@ module qs_bank_arbiter #(
   input  logic [3:0]                            aw_mask,
   output logic                                  aw_grant,
   output logic                                  aw_head_grant,
+  output logic                                  tex_hold,
 
   input  logic [COLLECTORS-1:0]                 disp_alu,
   input  logic [COLLECTORS-1:0]                 drain,
@@ -84,6 +85,9 @@ module qs_bank_arbiter #(
   logic                                   l3_read;
   logic [3:0]                             l3_bank;
   logic                                   l3_ok;
+
+  logic                                   tex_lost;
+  logic [5:0]                             tex_lost_q;
 
   logic [3:0][3:0]                        lane_d1;
   logic [4:0]                             l3_tag_d1;
@@ -230,6 +234,27 @@ module qs_bank_arbiter #(
   assign l3_ok = l3_want & (room_two | (room_any & ~queue_claim));
   assign l3_read = l3_ok & ~(|(l3_bank & (lane_bank[0] | lane_bank[1] | lane_bank[2])));
   assign l3_grant = l3_read & ~(|(l3_bank & write_bank));
+
+  // a read on any lane or the buffer-head write that loses its bank to a texture write; after 32 such cycles in a row
+  // decode takes no sample and no coordinate operation until a cycle with no such loss, so the returns still owed are
+  // those of the 32 tags
+  for (genvar s = 0; s < 3; s++) begin : g_lost
+    logic lost;
+    assign lost = lane_read[s] & (|(lane_bank[s] & tex_bank));
+  end
+
+  assign tex_lost = g_lost[0].lost | g_lost[1].lost | g_lost[2].lost | (l3_read & (|(l3_bank & tex_bank)))
+                  | (aw_valid & aw_from_head & (|(tex_bank & write_bank_alu)));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || !tex_lost) begin
+      tex_lost_q <= '0;
+    end else if (!tex_lost_q[5]) begin
+      tex_lost_q <= tex_lost_q + 6'd1;
+    end
+  end
+
+  assign tex_hold = tex_lost_q[5];
 
   // bank controls straight to the macros; the read side is built without the writes, which select last
   for (genvar b = 0; b < 4; b++) begin : g_bank
