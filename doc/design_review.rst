@@ -8,7 +8,7 @@ second. Rows F1 to F12 were found while the specification was written, by
 working pin counts, areas, budgets and hazards through it. Rows A1 to A13
 are the changes to the architecture made since, each for a failing case of
 a placed run, a timing estimate or the bench, and they were reviewed in the
-same way. Row M1 is the finding of the protocol models. Rows W1 to W19 are
+same way. Row M1 is the finding of the protocol models. Rows W1 to W21 are
 weaknesses found by reasoning and by the checks. The fixes are in the
 specification and the interface specification, except where a row says
 otherwise.
@@ -180,13 +180,14 @@ Rows of the reviews
        synthesis R01: made.
    * - F4
      - medium
-     - A texture unit that answers after 150 cycles holds each tag for 155
+     - A texture unit that answers after 150 cycles holds each tag for 156
        cycles, so 32 tags carry 0.21 requests a cycle. Nothing bounded the
        round trip.
-     - The integration notes require the last return within 123 cycles of
-       the request for the rated throughput.
+     - The integration notes require the last return within 122 cycles of
+       the request for the rated throughput, since a sample holds its tag
+       for the round trip and 6 cycles more.
      - ``+test=pressure`` (32 tags in use): passed. A run with returns at
-       the 123-cycle bound: not yet made.
+       the 122-cycle bound: not yet made.
    * - F5
      - medium
      - A return looks up its tag's physical number in the spine, and the
@@ -904,6 +905,46 @@ Weaknesses
        move: no overflow at global route, -18.8 ps setup and -7.0 ps hold after
        the global-route repair; not yet detail-routed.
 
+   * - W20
+     - high
+     - ``qs_bank_arbiter`` gave the texture write its bank in every cycle in
+       which the texture write register was valid. The buffer-head write
+       yields to it, and reads are granted only where no write takes the
+       bank (lanes 0 to 2 and the lane-3 coordinate read). Samples whose
+       destinations lie in one bank, each answered in four one-component
+       returns, one a cycle, wrote that bank in nearly every cycle. An ALU
+       operation reading that bank never left (4,996 cycles, to the end of
+       a 5,400-cycle run), and six results buffered for that bank held all
+       six write credits, so that a seventh operation touching no busy bank
+       never left either (4,987 cycles). A return wins its bank because it
+       cannot be held off, but nothing let returns hold a bank for ever.
+     - The arbiter counts the cycles in a row in which a read on lanes 0 to
+       2, the lane-3 coordinate read or the buffer-head write loses its bank
+       to a texture write. After 32 such cycles DC takes no sample and no
+       coordinate operation until a cycle with no such loss. No tag is taken
+       in that time, so at most four returns remain for each of the 32 tags
+       (128), and an access loses its bank to texture writes in at most
+       32 + 128 = 160 cycles in a row. The workload never loses a bank 32
+       cycles in a row, so its figures are unchanged (520.6 operations,
+       262.5 requests and 256.0 returns per kilocycle, latencies of 6 and
+       3 cycles).
+     - The bench cases for it are not yet made.
+
+   * - W21
+     - medium
+     - The Quickstep-RF specification, section Timing budgets, counts
+       50 x 1.10 = 55 ps of setup at a macro input for its typical-only
+       view. Both modes derated the macro with
+       ``set_timing_derate -cell_delay`` alone, and the timer derates setup
+       and hold checks only through ``-cell_check``, so the macro's 50 ps
+       setup and hold were checked with no margin.
+     - The constraints of both modes add ``-cell_check`` derates for the
+       macro, 1.10 late and 1.10 early. The timer applies the early check
+       derate to hold, so setup and hold at a macro input each check 55 ps.
+       On a register driving ``we_in`` the installed sta reports
+       ``-55.00 library setup time`` and ``55.00 library hold time``.
+     - The new layout with it is being run.
+
 Runs
 ----
 
@@ -984,9 +1025,15 @@ Runs
    * - timing after clock-tree synthesis, R05 and R09 to R11
      - F10, A14 to A18
      - made, R11 -228.8 ps over 23 endpoints after repair, not met
-   * - returns at the 123-cycle bound
+   * - returns at the 122-cycle bound
      - F4
      - not yet made
+   * - bench cases of texture writes that hold a bank
+     - W20
+     - not yet made
+   * - layout with the macro check derates
+     - W21
+     - being run
    * - sign-off run on R11
      - S5, F5, F7, F9, F11, W10, W11
      - made: setup -179.3 ps (SS), hold -35.7 ps (FF), IR drop 1.72%,

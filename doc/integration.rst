@@ -61,11 +61,11 @@ the scan data ports get half the period, since they carry nothing. In shift
 mode the functional ports keep their budgets and the scan ports get 3.0 ns
 at each end.
 
-``alu_opd_ready`` and ``tex_req_ready`` enable the clock gates of the output
-stage and of the queue head, so the neighbour must drive them within its
-budget in every cycle. Either may change in any cycle. ``alu_res_ctrl``
-indexes a table before its register, within the same 400 ps as the other
-inputs.
+``alu_opd_ready`` enables the clock gates of the output stage, and
+``tex_req_ready`` selects the next value of the queue's output register, so
+the neighbour must drive them within its budget in every cycle. Either may
+change in any cycle. ``alu_res_ctrl`` indexes a table before its register,
+within the same 400 ps as the other inputs.
 
 Obligations of the neighbours
 -----------------------------
@@ -75,15 +75,17 @@ cycle after the transfer, at most one a cycle and in any order. A result is
 not held back, since the block reserves room for it before the bundle
 leaves, and ``alu_res_ctrl`` returns ``alu_opd_ctrl[19:0]`` of its bundle
 unchanged. The rated throughput of one three-source operation every two
-cycles holds for an ALU latency of at most 6 cycles, and the block is
-correct at any latency.
+cycles holds for an ALU latency of at most 6 cycles, with sources in
+distinct banks, destinations and sample coordinates spread evenly over the
+four banks and ``COLLECTORS`` of 2 or 3, and the block is correct at any
+latency.
 
 The texture unit answers every request with one or more returns carrying its
 tag. Their masks are disjoint, together cover all four components, and none
 is empty. A return may come from one cycle after its request, in any order
 across tags, at most one a cycle, and is not held back. The rated rate of one
 request and return every four cycles holds when the last return of a request
-arrives within 123 cycles of the request, since each of the 32 tags is held
+arrives within 122 cycles of the request, since each of the 32 tags is held
 from decode to its last return. ``tex_req_ready`` may change in any cycle,
 and a request is held, not repeated, while it is low.
 

@@ -7,7 +7,8 @@ decoded operation, and hands them to the ALU. It writes ALU results and
 texture returns back, sends texture coordinates to the shared texture unit,
 and forwards results and returned texels to the operations that wait for them.
 This document states what is seen at the ports. A testbench can be written
-from it alone.
+from it alone. The block has one parameter, ``COLLECTORS`` (C below), the
+number of operand collectors, 1 to 3, and is built at C = 2.
 
 Every port is sampled or launched on the rising edge of ``clk`` (1.0 GHz).
 Cycle *k* ends at edge E\ *k*. A transfer on a valid/ready port happens at an
@@ -264,7 +265,7 @@ Operand control
      - the result is a texture coordinate
    * - ``[19:15]``
      - tag
-     - ALU in-flight entry (0 to 8), or the texture tag when coord is set
+     - ALU in-flight entry (0 to C + 6), or the texture tag when coord is set
    * - ``[31:20]``
      - function
      - function bits of the packet
@@ -428,9 +429,10 @@ Meeting cases
    * - all 32 texture tags in use
      - the next texture sample or coordinate ALU operation waits before issue
    * - ALU operations without coord between acceptance and their write
-     - at most 9 are outstanding (one at issue, one in each of the two
-       collectors and six under write-buffer credits), and each holds one of
-       the 9 in-flight entries. Such an operation never waits for an entry
+     - at most 1 + C + 6 are outstanding (one at issue, one in each of the
+       C collectors and six under write-buffer credits), and each holds one
+       of the 1 + C + 6 in-flight entries. Such an operation never waits for
+       an entry
    * - write buffer (6) or texture request queue (3) fully reserved
      - bundles that need an entry wait in their collectors
    * - three sources in one bank
@@ -439,8 +441,14 @@ Meeting cases
    * - ``alu_opd_ready`` or ``tex_req_ready`` low
      - the bundle or request is held, neither lost nor repeated
 
-Every wait above ends. A packet that waits holds ``op_ready`` low once the
-intake buffer is full, and is never dropped.
+Every wait above ends. A texture return wins its bank, so a bank read or a
+buffered ALU result can lose its bank to returns. After 32 cycles in a row
+in which some access loses its bank, texture samples and coordinate
+operations wait before issue until a cycle in which none does, so no tag is
+taken for a new request. At most four returns are then owed for each of the
+32 tags, and no access loses its bank to returns in more than
+32 + 128 = 160 cycles in a row. A packet that waits holds ``op_ready`` low
+once the intake buffer is full, and is never dropped.
 
 Reset
 -----
@@ -480,8 +488,9 @@ Latency
      - 4 cycles
 
 The operation latency holds for an operation whose sources lie in distinct
-banks and wait for nothing, with a free collector and a free write-buffer
-credit, no older packet waiting ahead of it, no bank write in its cycles, no
+banks and wait for nothing, with a free collector and room for its result
+(a write-buffer credit, or a queue place for a coordinate operation), no
+older packet waiting ahead of it, no bank write in its cycles, no
 older bundle leaving in the same cycle and ``alu_opd_ready`` high. The texture return latency holds for an
 operand in a collector whose bank reads are done and that waits only for that
 return, with room for its result free (a write-buffer credit, or a queue
@@ -492,11 +501,13 @@ bundle ahead of it.
 Throughput
 ----------
 
-With an ALU latency of at most 6 cycles and sources in distinct banks, the
-block sustains one three-source ALU operation every two cycles, together with
-one texture request and one texture return every four cycles, measured over
-a steady window with the stream offered as fast as it is taken. The write
+With an ALU latency of at most 6 cycles and sources in distinct banks, with
+destinations and sample coordinates spread evenly over the four banks and
+``COLLECTORS`` of 2 or 3, the block sustains one three-source ALU operation
+every two cycles, together with one texture request and one texture return
+every four cycles, measured over a steady window with the stream offered as
+fast as it is taken. The write
 buffer carries at most 6/(L+3) results a cycle and the request queue 3/(L+4)
 coordinate results a cycle, so at L = 6 these are 0.67 and 0.30. The 32 tags
 carry one request every four cycles while the last return of each request
-arrives within 123 cycles of its transfer.
+arrives within 122 cycles of its transfer.

@@ -238,7 +238,8 @@ Units
    * - ``qs_bank_arbiter``
      - Collector allocation, age order, lane and bank arbitration, macro
        address, ``ce_in`` and ``we_in``.
-     - age matrix, lane selects of the reads in flight
+     - age matrix, lane selects of the reads in flight, count of
+       cycles lost to texture writes
    * - ``qs_bank_slice`` x 4
      - One component: four SRAM wrappers, their read registers and the
        128-bit slice of the read and write crossbars.
@@ -414,6 +415,15 @@ buffer-head write takes its bank. A read that loses stays pending in its collect
 in the next cycle. The write crossbar takes the texture write register and
 the ALU write source to the four banks.
 
+Texture writes cannot be held off, so a counter in the arbiter bounds how
+long they keep other accesses from a bank. It counts the cycles in a row in
+which a read on lanes 0 to 2, the lane-3 coordinate read or the buffer-head
+write loses its bank to the texture write, and clears in a cycle with no
+such loss. Once it reaches 32, DC takes no sample and no coordinate
+operation until a cycle with no loss. No tag is taken in that time, so at
+most four returns remain for each of the 32 tags, and an access loses its
+bank to texture writes in at most 32 + 128 = 160 cycles in a row.
+
 The issue operation's reads go to the macros whether or not its collector
 is being dispatched in that cycle. The operation requests reads only while
 some collector is free or complete, so that few reads go unused.
@@ -549,7 +559,7 @@ registers alone. A place that is freed becomes available in the next cycle.
      - 32
      - in DC by a sample or coordinate operation
      - when its last component returns
-     - R + 5 for a sample, R the texture round trip
+     - R + 6 for a sample, R the texture round trip
    * - collector
      - C
      - in AR
@@ -566,11 +576,17 @@ and returns a cycle. That is 1.5 reads, 0.5 ALU writes, 0.25 coordinate
 reads and 0.25 texture writes, 2.5 of the 4 bank accesses a cycle. The
 credits carry at most 6/9 = 0.67 results a cycle and the queue
 3/10 = 0.30 coordinate results a cycle at L = 6. The tags carry 0.25
-requests a cycle while the texture unit answers within R = 123 cycles.
+requests a cycle while the texture unit answers within R = 122 cycles,
+since 32 / (122 + 6) = 0.25.
 
-The collectors set the limit. A collector is allocated in AR, is read in RD
-and XB and is dispatched in DP, so without conflicts its turn is three
-cycles and C collectors issue at most C/3 operations a cycle. Writes
+A collector is allocated in AR, is read in RD and XB and is dispatched in
+DP, so without conflicts its turn is three cycles and C collectors issue at
+most C/3 operations a cycle. One operation of the mix needs five bank
+accesses (three reads, one ALU write, half a coordinate read and half a
+texture write), and the four single-port banks give four a cycle, so with
+the accesses spread evenly the banks carry at most 4/5 = 0.8 operations a
+cycle. The collectors therefore set the limit at C = 1 and 2 (0.33 and
+0.67 operations a cycle), and the banks at C = 3 (0.8 against 1.0). Writes
 outrank reads and take about a fifth of the cycles of each bank, so
 operations lose reads and retry them, and retries of older collectors take
 lanes and banks from the operation being allocated. The workload at C = 2
@@ -1165,11 +1181,12 @@ Timing budgets
 
 Setup is closed at SS (0.63 V, 100 C) and hold at FF, with a 5% derate on
 cells and nets, early and late. The macro has only a typical view, so its
-instances take a 10% derate, and every figure that rests on it is an
-estimate. A full cycle leaves (1,000 - 30) / 1.05 = 924 ps of cell and wire
-delay after the setup uncertainty and the derate. A macro input needs
-50 x 1.10 = 55 ps of setup, and a macro read takes 218 x 1.10 = 240 ps from
-its clock.
+delays and its setup and hold checks take a 10% derate. A full cycle leaves
+(1,000 - 30) / 1.05 = 924 ps of cell and wire delay after the setup
+uncertainty and the derate. A macro input needs 50 x 1.10 = 55 ps of setup
+and 55 ps of hold, and a macro read takes 218 x 1.10 = 240 ps from its
+clock. The figures that rest on the typical view, the read slack of each
+macro and the setup and hold at the macro pins, are estimates.
 
 .. list-table::
    :header-rows: 1
