@@ -30,8 +30,8 @@
       "+test=workload",
       "+test=latency",
       "+test=window",
-      "+test=pressure",
-      "+test=war",
+      "+test=pressure +then=flood_write",
+      "+test=war +then=flood_read",
       "+test=coord",
       "+test=tags",
       "+test=hazards",

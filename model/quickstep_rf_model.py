@@ -130,6 +130,7 @@ class Line:
         self.ready = None
         self.result = None
         self.hold = None
+        self.loss_bound = False
         self.reset_mode = RESET_AFTER
         self.reset_cycles = 1
         self.reset_hold = False
@@ -186,6 +187,7 @@ class Line:
             ctl |= event << 152
             ctl |= ref << 154
             ctl |= delay << 166
+        ctl |= int(self.loss_bound) << 174
         return ctl
 
 
@@ -1227,6 +1229,62 @@ def case_config():
     return stream, parameters
 
 
+def flood_setup(stream):
+    """Every quad with base 32q and count 32, and indices 0 to 15 written."""
+    for quad in range(32):
+        stream.config(quad, 32 * quad, 32)
+    for quad in range(32):
+        for index in range(16):
+            stream.alu(quad, [], index, 0xF, no_gap=True)
+
+
+def flood_samples(stream, rng, count, first):
+    """Samples over quads 0 to 31 that read banks 1 to 3 and write bank 0, in four one-component returns."""
+    coordinates = [index for index in range(16) if index % 4 != 0]
+    for number in range(first, first + count):
+        stream.tex(number % 32, rng.choice(coordinates), 16 + 4 * (number // 32 % 4), 0xF, no_gap=True,
+                   parts=[0x1, 0x2, 0x4, 0x8])
+    return first + count
+
+
+FLOOD_PARAMETERS = {"alu_latency": 1, "tex_delay_min": 1, "tex_delay_max": 1, "max_cycles": 9000}
+
+
+def case_flood_read():
+    stream = Stream(24)
+    rng = stream.random
+    flood_setup(stream)
+    issued = flood_samples(stream, rng, 100, 0)
+
+    # a read of bank 0 among texture returns that write bank 0 at nearly every edge
+    stream.alu(0, [0, 5, 10], 17, 0xF, no_gap=True, loss_bound=True)
+    flood_samples(stream, rng, 250, issued)
+    stream.readout(barrier=True)
+    return stream, dict(FLOOD_PARAMETERS)
+
+
+def case_flood_write():
+    stream = Stream(25)
+    rng = stream.random
+    flood_setup(stream)
+    issued = flood_samples(stream, rng, 100, 0)
+
+    # six results for bank 0 fill the write buffer, and the next plain operation needs a credit
+    for quad in range(8, 14):
+        stream.alu(quad, [], 4, 0xF, no_gap=True)
+    stream.alu(14, [], 18, 0xF, no_gap=True, loss_bound=True)
+    issued = flood_samples(stream, rng, 250, issued)
+
+    # readers of the six registers on each lane, each with samples behind it
+    for quad in range(8, 14):
+        sources = [None, None, None]
+        sources[quad % 3] = 4
+        stream.alu(quad, sources, 19, 0xF, no_gap=True, loss_bound=True)
+        issued = flood_samples(stream, rng, 50, issued)
+    stream.readout(barrier=True)
+    return stream, dict(FLOOD_PARAMETERS)
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1240,6 +1298,8 @@ CASES = {
     "random_slow": lambda: case_random(22, 5, 40, 50, 200),
     "reset": case_reset,
     "config": case_config,
+    "flood_read": case_flood_read,
+    "flood_write": case_flood_write,
 }
 
 

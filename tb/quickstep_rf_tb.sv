@@ -10,6 +10,8 @@ module quickstep_rf_tb;
   localparam int DRAIN_CYCLES = 24;
   localparam int COLLECTORS = 2;
   localparam int ALU_ENTRIES = 1 + COLLECTORS + 6;
+  // 32 lost cycles before decode holds samples, four returns of each of 32 tags, 4 for a sample ahead to get a tag
+  localparam int FLOOD_WAIT_LIMIT = 32 + 4 * 32 + 4;
 
   localparam int LINE_OP = 0;
   localparam int LINE_RESET = 1;
@@ -132,6 +134,8 @@ module quickstep_rf_tb;
   // case files
 
   string test_name;
+  string next_case;
+  string case_folder;
   real period_ns;
   logic [255:0] lines [MAX_LINES];
   logic [1591:0] bundles [MAX_BUNDLES];
@@ -240,6 +244,7 @@ module quickstep_rf_tb;
   int window_end_requests;
   int window_end_returns;
   int reset_release_edge = -1;
+  int case_start_edge = 0;
   bit trace = 1'b0;
 
   task automatic report_error(input string message);
@@ -253,6 +258,17 @@ module quickstep_rf_tb;
   task automatic finish_run();
     if (finished) begin
       return;
+    end
+    if (errors == 0 && next_case != "") begin
+      print_figures();
+      if (errors == 0) begin
+        if (!quiet) $display("NOTE edge %0d: case %s passed, case %s follows after a reset", edge_count, test_name,
+                             next_case);
+        test_name = next_case;
+        next_case = "";
+        load_case();
+        return;
+      end
     end
     finished = 1'b1;
     if (errors == 0) begin
@@ -518,6 +534,23 @@ module quickstep_rf_tb;
     line_phase = 0;
   endtask
 
+  // bundles held up by texture writes, against the operation latency plus the flood wait
+
+  task automatic check_loss_bound(input int line);
+    int wait_cycles;
+    logic [191:0] control;
+    control = line_control(line);
+    if (control[174]) begin
+      wait_cycles = valid_edge[line] - accept_edge[line];
+      if (!quiet) $display("NOTE edge %0d: bundle of line %0d valid %0d cycles after its acceptance", edge_count, line,
+                           wait_cycles);
+      if (wait_cycles > FLOOD_WAIT_LIMIT + op_latency_limit) begin
+        report_error($sformatf("bundle of line %0d valid %0d cycles after its acceptance, over %0d", line, wait_cycles,
+                               FLOOD_WAIT_LIMIT + op_latency_limit));
+      end
+    end
+  endtask
+
   // monitor: every port is judged at the rising edge, before the block's registers move
 
   always @(posedge clk) begin : monitor
@@ -561,6 +594,7 @@ module quickstep_rf_tb;
         if (key_queue[key].size() != 0) begin
           if (valid_edge[key_queue[key][0]] < 0) begin
             valid_edge[key_queue[key][0]] = edge_count;
+            check_loss_bound(key_queue[key][0]);
           end
         end
       end
@@ -599,7 +633,7 @@ module quickstep_rf_tb;
     end
     rst_previous = rst_n;
 
-    if (edge_count > max_cycles) begin
+    if (edge_count - case_start_edge > max_cycles) begin
       report_error($sformatf("watchdog: run not finished after %0d cycles", max_cycles));
       finish_run();
     end
@@ -979,25 +1013,38 @@ module quickstep_rf_tb;
         report_error($sformatf("texture return latency %0d exceeds %0d cycles", worst, tex_latency_limit));
       end
     end
+    worst = -1;
+    for (int line = 0; line < line_count; line++) begin
+      control = line_control(line);
+      if (line_type(line) == LINE_OP && control[174] && valid_edge[line] - accept_edge[line] > worst) begin
+        worst = valid_edge[line] - accept_edge[line];
+      end
+    end
+    if (worst >= 0) begin
+      if (!quiet) $display("FIGURE %s_wait %0d", test_name, worst);
+    end
   endtask
 
   // set-up
 
-  initial begin
+  task automatic load_case();
     string prefix;
-    int index;
     int upcoming;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    trace = $test$plusargs("trace");
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 1.0;
-    end
-    if (!$value$plusargs("cases=%s", prefix)) begin
-      prefix = "tests/cases";
-    end
-    prefix = {prefix, "/", test_name};
+    prefix = {case_folder, "/", test_name};
+    line_pointer = 0;
+    offering = 1'b0;
+    line_phase = 0;
+    gap_left = 0;
+    handshake_seen = 1'b0;
+    last_progress = edge_count;
+    drain = 0;
+    bundles_seen = 0;
+    requests_seen = 0;
+    returns_seen = 0;
+    window_start_edge = -1;
+    window_end_edge = -1;
+    reset_release_edge = -1;
+    case_start_edge = edge_count;
     for (int word = 0; word < 32; word++) begin
       parameters[word] = '0;
     end
@@ -1061,6 +1108,24 @@ module quickstep_rf_tb;
              request_count, alu_latency);
     reset_left = 4;
     reset_junk = 1'b0;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    // a second case after a reset, so that one run can carry two cases
+    if (!$value$plusargs("then=%s", next_case)) begin
+      next_case = "";
+    end
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
+    load_case();
     forever begin
       #(period_ns / 2.0) clk = ~clk;
     end
