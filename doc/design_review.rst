@@ -928,7 +928,17 @@ Weaknesses
        cycles in a row, so its figures are unchanged (520.6 operations,
        262.5 requests and 256.0 returns per kilocycle, latencies of 6 and
        3 cycles).
-     - The bench cases for it are not yet made.
+     - The bench cases ``flood_read`` and ``flood_write`` (run after
+       ``pressure`` and ``war`` in the same runs) fail on the RTL before the
+       fix at C = 1, 2 and 3, with bundles valid 1,136 and 1,125 cycles
+       after their acceptance. On the new RTL both pass at all three counts
+       within the bench's bound of 170 cycles (the operation latency of 6,
+       the 32 lost cycles, the 128 returns still owed, and 4 cycles for the
+       sample ahead to get a tag): 168 cycles for the reader of
+       ``flood_read``, and 161 for the seventh bundle and 164 to 168 for the
+       readers of the six results in ``flood_write``. A copy without the
+       lane-3 loss term passes, since a sample that waits for its lane-3
+       read holds the issue register, and DC is then stopped anyway.
 
    * - W21
      - medium
@@ -963,11 +973,11 @@ Runs
    * - ``+test=window``
      - R1, S1, S3, A2, A7, A10, A11, M1
      - passed
-   * - ``+test=pressure``
-     - R2, F4, A2, A8
+   * - ``+test=pressure +then=flood_write``
+     - R2, F4, A2, A8, W20
      - passed
-   * - ``+test=war``
-     - R9, S3, A4, W3
+   * - ``+test=war +then=flood_read``
+     - R9, S3, A4, W3, W20
      - passed
    * - ``+test=coord``
      - R3, R5, S4, F12, A6, A9
@@ -991,10 +1001,10 @@ Runs
      - S2, F1, F2, A5, A12
      - passed
    * - coverage and mutants
-     - W2, W3, W9, W14, W16, W17, W18, W19
-     - passed: lines (409) and branches (148) 100%, mutants 29 of 30,
-       control mutants 19 of 20 with 2 proved equivalent; survivors 14
-       and 111 are equivalent at the ports (W19, W2)
+     - W2, W3, W9, W14, W16, W17, W18, W19, W20
+     - passed: lines (414) and branches (151) 100%, mutants 29 of 30,
+       control mutants 20 of 20 with 2 proved equivalent; survivor 14 is
+       equivalent at the ports (W19)
    * - queue's own bench, 10 cases
      - W15, W16, W17, W18, W19
      - passed
@@ -1030,7 +1040,7 @@ Runs
      - not yet made
    * - bench cases of texture writes that hold a bank
      - W20
-     - not yet made
+     - passed at C = 1, 2 and 3, failed before the fix
    * - layout with the macro check derates
      - W21
      - being run
