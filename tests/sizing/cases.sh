@@ -4,6 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+source "$root/tests/sizing/bench_build.sh"
 directory=$root/rtl
 work=
 while getopts "r:w:" option; do
@@ -23,27 +24,7 @@ fi
 work=${work:-$root/build/sizing/cases_c$collectors}
 mkdir -p "$work"
 
-# bench copy at this count
-# The bench's own count is a localparam and the top instance takes the RTL default, so the copy sets both.
-sed -E -e "s/localparam int COLLECTORS = [0-9]+;/localparam int COLLECTORS = $collectors;/" \
-  -e "s/^  quickstep_rf dut \(/  quickstep_rf #(.COLLECTORS(COLLECTORS)) dut (/" \
-  "$root/tb/quickstep_rf_tb.sv" > "$work/quickstep_rf_tb.sv"
-if ! grep -q "COLLECTORS = $collectors;" "$work/quickstep_rf_tb.sv" \
-    || ! grep -q "#(.COLLECTORS(COLLECTORS)) dut" "$work/quickstep_rf_tb.sv"; then
-  echo "cases: the bench copy does not carry COLLECTORS = $collectors" >&2
-  exit 2
-fi
-
-# build
-mapfile -t sources < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
-  "$root/design.json")
-sources=("${sources[@]/#rtl/$directory}")
-cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
-verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$work/obj" --cc --main --exe --prefix Vbench --top-module quickstep_rf_tb \
-  -o bench --x-initial unique --x-assign unique --build -j 1 \
-  "$root/models/fakeram_256x128.v" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "${sources[@]}" \
-  "$work/quickstep_rf_tb.sv" > "$work/build.log" 2>&1 || { echo "cases: build failed, see $work/build.log" >&2; exit 1; }
+build_bench "$collectors" "$directory" "$work"
 
 # runs
 cd "$root"
