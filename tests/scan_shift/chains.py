@@ -29,11 +29,12 @@ def read_netlist(path):
 def follow(net, cells, loads, depth=0):
     """Scan-path loads of a net: (instance, inversions on the way), through buffers and inverters."""
     found = []
+    # the depth only stops a loop of buffers; hold repair puts up to seven cells on one scan link
     for name, pin in loads.get(net, []):
         master, pins = cells[name]
         if pin == "SI" and master.startswith("SDFH"):
             found.append((name, 0))
-        elif pin == "A" and depth < 6 and re.match(r"(BUF|INV|HB)", master):
+        elif pin == "A" and depth < 32 and re.match(r"(BUF|INV|HB)", master):
             inversion = 1 if master.startswith("INV") else 0
             output = pins.get("Y")
             if output is None:
