@@ -953,7 +953,11 @@ Weaknesses
        derate to hold, so setup and hold at a macro input each check 55 ps.
        On a register driving ``we_in`` the installed sta reports
        ``-55.00 library setup time`` and ``55.00 library hold time``.
-     - The new layout with it is being run.
+     - R33, the layout with W20 and W21 from a clean checkout: setup and
+       hold at every macro pin are checked at 55 ps. Hold at FF misses by
+       up to 12.7 ps on 52 write data and address pins of nine SRAMs, and
+       setup at the macro pins is met at every corner. Both rest on the
+       macro's typical view and are estimates.
 
 Runs
 ----
@@ -1043,7 +1047,7 @@ Runs
      - passed at C = 1, 2 and 3, failed before the fix
    * - layout with the macro check derates
      - W21
-     - being run
+     - made, R33: hold at FF -12.7 ps on 52 SRAM pins and 9 return inputs, not met
    * - sign-off run on R11
      - S5, F5, F7, F9, F11, W10, W11
      - made: setup -179.3 ps (SS), hold -35.7 ps (FF), IR drop 1.72%,

@@ -322,6 +322,16 @@ stage's setup and hold repair. Routed figures use extracted parasitics.
      - 1,586, 1,572, then DRT-1231
      - not recorded
      - not recorded
+   * - R33
+     - 36221ab (W20, W21)
+     - make signoff from a clean checkout at 14 threads, with the threshold voltage ECO; SIGNOFF OPEN; a trial of the tree on an M3 wire estimate from its placement, stopped at global routing
+     - -36.5 (SS) at sign-off; -140.3 at the global-route hook
+     - 0.514 (SS, 34 endpoints)
+     - -12.7 at FF, 61 endpoints (macro hold 55 ps)
+     - 0
+     - 0 after the 4th iteration (1 h 46 min, peak 41.1 GB); DRC and LVS pass
+     - 68,223 synthesized, 86,106 final
+     - 47.06% at the start, 50.44% final
 
 Records: R01 first placement at COLLECTORS = 2, R02 texture column fence, R03 placement
 without the fence, R04 registered queue selects and ready inputs, R05 clock tree and
@@ -330,5 +340,5 @@ R09 gate groups of 32 and the clock tree, R10 ready selects kept as the last gat
 ECO stage, R13 router memory and routing after a change, R14 threshold voltage ECO on R12,
 R15 release attempt with the port registers at their pins, R16 release run with the read
 pointer copies, R17 placement of the texture queue with an output register, R18 output registers moved to
-their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off, R26 far clock sinks moved at the tree, R27 far clock sinks at the tree with a clock layer range, R28 threshold voltage ECO fixed, R29 release run, R30 tree with smaller sink clusters, R31 ECO with routing in its reworked form, R32 ECO with routing with one clock wire split. The collector count is sized in
+their pins (with R19), R20 release run with the texture request outputs at their pins (with R22), R21 release run without the port move, R23 ECO with routing on R21's route, R24 W19 with the output move to global route, R25 W19 with the output move routed and signed off, R26 far clock sinks moved at the tree, R27 far clock sinks at the tree with a clock layer range, R28 threshold voltage ECO fixed, R29 release run, R30 tree with smaller sink clusters, R31 ECO with routing in its reworked form, R32 ECO with routing with one clock wire split, R33 the bank loss hold and the macro check derates. The collector count is sized in
 sizing_collectors.rst.
