@@ -924,10 +924,9 @@ Weaknesses
        coordinate operation until a cycle with no such loss. No tag is taken
        in that time, so at most four returns remain for each of the 32 tags
        (128), and an access loses its bank to texture writes in at most
-       32 + 128 = 160 cycles in a row. The workload never loses a bank 32
-       cycles in a row, so its figures are unchanged (520.6 operations,
-       262.5 requests and 256.0 returns per kilocycle, latencies of 6 and
-       3 cycles).
+       32 + 128 = 160 cycles in a row. The workload's figures are
+       unchanged (520.6 operations, 262.5 requests and 256.0 returns per
+       kilocycle, latencies of 6 and 3 cycles).
      - The bench cases ``flood_read`` and ``flood_write`` (run after
        ``pressure`` and ``war`` in the same runs) fail on the RTL before the
        fix at C = 1, 2 and 3, with bundles valid 1,136 and 1,125 cycles

@@ -75,8 +75,10 @@ Sign-off
 --------
 
 ``make signoff`` ended in **SIGNOFF OPEN**: 25 checks pass, and slack, clocks and
-electrical are open. The same databases signed off from the head with the narrowed pending
-rows are in the table below and in the README.
+electrical are open under the pending rows of 36221ab, which covered those checks whole.
+``signoff run --record`` from e77c2d5 on the same databases, with the pending rows narrowed
+to the items below, gave the same verdict with every failing item under its row, and wrote
+runs/signoff.csv (29 figures).
 
 .. code-block:: text
 
